@@ -6,6 +6,7 @@
 
 import argparse
 import os
+import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -19,6 +20,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
     parser.add_argument("--test-prefix", default="u_mbist.")
+    parser.add_argument("--test-register", default=r"\.collar_sel\b")
     parser.add_argument("--report", default="build/checks/macro_pins.txt")
     arguments = parser.parse_args()
 
@@ -44,7 +46,8 @@ def main():
             return 0
         if design.is_macro(instance):
             return FUNCTIONAL
-        if netlist.plain(instance).startswith(arguments.test_prefix):
+        name = netlist.plain(instance)
+        if name.startswith(arguments.test_prefix) or re.search(arguments.test_register, name):
             return TEST
         return FUNCTIONAL
 

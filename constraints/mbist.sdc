@@ -11,10 +11,10 @@ source constraints/clocks.tcl
 # Scan shift is off while March C- runs at core clock.
 set_case_analysis 0 [get_ports scan_en]
 
-# The collar select holds every SRAM input on its test side for the whole
-# run, so the functional paths into the SRAMs are not timed in this mode.
-# The register drives its stored value on QN.
-set collar_select [get_cells -filter "ref_name =~ *DF*" u_mbist.test_sel*]
+# The collar select and its copy beside each macro hold every SRAM input on
+# its test side for the whole run, so the functional paths into the SRAMs are
+# not timed in this mode. Each register drives its stored value on QN.
+set collar_select [get_cells -filter "ref_name =~ *DF*" {u_mbist.test_sel* *.collar_sel*}]
 set_case_analysis 1 [get_pins -of_objects $collar_select -filter "direction == output"]
 
 source constraints/ports.tcl

@@ -83,6 +83,7 @@ module orchid_pcl
   logic              mbist_req;
   logic              mbist_busy;
   logic              test_sel;
+  logic              test_sel_next;
   logic [7:0]        test_addr;
   logic              test_ce;
   logic              test_we;
@@ -189,7 +190,8 @@ module orchid_pcl
     .upd_busy    (commit_req || upd_inflight),
     .pipe_empty  (pipe_empty),
     .mbist_busy  (mbist_busy),
-    .test_sel    (test_sel),
+    .test_sel      (test_sel),
+    .test_sel_next (test_sel_next),
     .test_addr   (test_addr),
     .test_ce     (test_ce),
     .test_we     (test_we),
@@ -245,7 +247,7 @@ module orchid_pcl
     .root_valid  (root_valid),
     .active      (dit_active),
     .mbist_run   (mbist_busy),
-    .test_sel    (test_sel),
+    .test_sel_next (test_sel_next),
     .test_addr   (test_addr),
     .test_ce     (test_ce),
     .test_we     (test_we),
@@ -321,7 +323,7 @@ module orchid_pcl
       .inv_active  (inv_active[k]),
       .inv_fail    (fail_flags[1 + TREE_STAGES + k]),
       .stage_data  (stage_data[63:0]),
-      .test_sel    (test_sel),
+      .test_sel_next (test_sel_next),
       .test_addr   (test_addr),
       .test_ce     (test_ce),
       .test_we     (test_we),
@@ -375,7 +377,7 @@ module orchid_pcl
       .out         (rule_out[j]),
       .active      (rule_active[j]),
       .stage_data  (stage_data),
-      .test_sel    (test_sel),
+      .test_sel_next (test_sel_next),
       .test_addr   (test_addr),
       .test_ce     (test_ce),
       .test_we     (test_we),

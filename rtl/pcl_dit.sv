@@ -27,7 +27,7 @@ module pcl_dit
 
   // MBIST
   input  logic        mbist_run,
-  input  logic        test_sel,
+  input  logic        test_sel_next,
   input  logic [7:0]  test_addr,
   input  logic        test_ce,
   input  logic        test_we,
@@ -58,7 +58,7 @@ module pcl_dit
     .we        (mem_we),
     .wd        (stage_data),
     .rd        (rd),
-    .test_sel  (test_sel),
+    .test_sel_next (test_sel_next),
     .test_addr (test_addr),
     .test_ce   (test_ce),
     .test_we   (test_we),

@@ -84,7 +84,7 @@ module pcl_key_in
   // Key slot
   // --------------------------------------------------------------------------
 
-  assign key_clk_en = accept || inject || mbist_busy;
+  assign key_clk_en = accept || inject || mbist_busy || core_rst_q;
 
   pcl_clk_gate u_gate (
     .clk     (clk),

@@ -12,6 +12,7 @@ module pcl_mbist import pcl_pkg::*; (
   input  logic              pipe_empty,
   output logic              mbist_busy,
   output logic              test_sel,
+  output logic              test_sel_next,
   output logic [7:0]        test_addr,
   output logic              test_ce,
   output logic              test_we,
@@ -113,10 +114,17 @@ module pcl_mbist import pcl_pkg::*; (
   // last read has reached the fail flags.
   assign run_end = test_sel & !test_ce & !test_cmp;
 
+  // Each macro collar keeps a copy of the select, loaded from this value at
+  // the same edge as test_sel, so the copies never differ from it.
+  assign test_sel_next = rst_n & (run_start | (test_sel & !run_end));
+
+  always_ff @(posedge clk) begin
+    test_sel <= test_sel_next;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mbist_busy  <= 1'b0;
-      test_sel    <= 1'b0;
       test_ce     <= 1'b0;
       test_clear  <= 1'b0;
       read_issued <= 1'b0;
@@ -137,7 +145,6 @@ module pcl_mbist import pcl_pkg::*; (
       end
 
       if (run_start) begin
-        test_sel <= 1'b1;
         test_ce  <= 1'b1;
       end else if (march_done) begin
         test_ce <= 1'b0;
@@ -145,7 +152,6 @@ module pcl_mbist import pcl_pkg::*; (
 
       if (run_end) begin
         mbist_busy <= 1'b0;
-        test_sel   <= 1'b0;
         mbist_done <= 1'b1;
         mbist_fail <= |fail_flags;
       end

@@ -20,7 +20,7 @@ module pcl_rule_stage
   input  logic [255:0] stage_data,
 
   // MBIST
-  input  logic         test_sel,
+  input  logic         test_sel_next,
   input  logic [7:0]   test_addr,
   input  logic         test_ce,
   input  logic         test_we,
@@ -63,7 +63,7 @@ module pcl_rule_stage
     .we        (mem_we),
     .wd        (stage_data),
     .rd        (rd),
-    .test_sel  (test_sel),
+    .test_sel_next (test_sel_next),
     .test_addr (test_addr),
     .test_ce   (test_ce),
     .test_we   (test_we),

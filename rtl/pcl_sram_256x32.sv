@@ -10,12 +10,23 @@ module pcl_sram_256x32 (
   input  logic           we,
   input  logic [31:0]    wd,
   output logic [31:0]    rd,
-  input  logic           test_sel,
+  input  logic           test_sel_next,
   input  logic [7:0]     test_addr,
   input  logic           test_ce,
   input  logic           test_we,
   input  logic           test_data
 );
+
+  // Collar select
+  // Each macro has its own copy of the sequencer's select register, clocked
+  // with the macro, so that no collar gate is shared between macros and the
+  // select net stays beside its macro. Synthesis merges equal registers
+  // unless the process itself is kept.
+  (* keep *) logic           collar_sel;
+
+  (* keep *) always_ff @(posedge clk) begin
+    collar_sel <= test_sel_next;
+  end
 
   (* keep *) logic [7:0]     macro_addr;
   (* keep *) logic           macro_ce;
@@ -36,10 +47,10 @@ module pcl_sram_256x32 (
   assign functional_we   = we;
   assign functional_wd   = wd;
 
-  assign macro_addr = test_sel ? test_addr : functional_addr;
-  assign macro_ce   = test_sel ? test_ce : functional_ce;
-  assign macro_we   = test_sel ? test_we : functional_we;
-  assign macro_wd   = test_sel ? {32{test_data}} : functional_wd;
+  assign macro_addr = collar_sel ? test_addr : functional_addr;
+  assign macro_ce   = collar_sel ? test_ce : functional_ce;
+  assign macro_we   = collar_sel ? test_we : functional_we;
+  assign macro_wd   = collar_sel ? {32{test_data}} : functional_wd;
 
   fakeram7_256x32 u_macro (
     .clk     (clk),

@@ -32,7 +32,7 @@ module pcl_tree_stage
   input  logic [63:0] stage_data,
 
   // MBIST
-  input  logic        test_sel,
+  input  logic        test_sel_next,
   input  logic [7:0]  test_addr,
   input  logic        test_ce,
   input  logic        test_we,
@@ -62,7 +62,7 @@ module pcl_tree_stage
     .we        (mem_we[FWD]),
     .wd        (stage_data),
     .rd        (rd[FWD]),
-    .test_sel  (test_sel),
+    .test_sel_next (test_sel_next),
     .test_addr (test_addr),
     .test_ce   (test_ce),
     .test_we   (test_we),
@@ -76,7 +76,7 @@ module pcl_tree_stage
     .we        (mem_we[INV]),
     .wd        (stage_data),
     .rd        (rd[INV]),
-    .test_sel  (test_sel),
+    .test_sel_next (test_sel_next),
     .test_addr (test_addr),
     .test_ce   (test_ce),
     .test_we   (test_we),
