@@ -73,15 +73,24 @@ output. The minimum delay on every port is 0.
 5 Power
 =======
 
-The block's supply pins are its M9 straps. Its IR analysis feeds each rail at
-points on those straps at an assumed bump pitch of 50 um per rail, because the
-line card's bump pitch is not known yet. If the top feeds the block more
-sparsely, the block's drop must be analysed again with the real feed points.
+The block's supply pins are its M9 straps, 1.8 um wide at a pitch of 10.8 um
+for each rail, with VDD and VSS alternating. The line card's bumps are not
+known yet, so the block's IR analysis assumes 16 um square bump pads at a
+pitch of 50 um for each rail, with the VSS array offset by half a pitch in
+both directions and the whole array centred on the die. This gives 32 bumps
+for each rail. Each rail is fed at every point of its own M9 straps under its
+pads, spaced one strap width apart. If the top places its bumps differently or
+feeds the block more sparsely, the block's drop must be analysed again with
+the real feed points, which the flow's bump_sources.py generates from the bump
+pitch, pad size and array origin.
 
 The requirement's 3% of static drop per rail is the whole share of this flat
 block, from its M9 straps to its cells and macro pins. The drop in the top's
 own grid and bumps adds to it, so the top must budget that drop separately.
-The block's analysis takes the workload's power plus 71 mW for the macros.
+The requirement gives 75 mW for the 23 macros. The sign-off analysis takes
+the macros' power from their Liberty views at the workload's activity
+instead, which came to 145 mW in run 03, so the analysed load is higher than
+the requirement's and the figure errs on the safe side.
 
 6 Test
 ======

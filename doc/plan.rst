@@ -592,7 +592,7 @@ M8, M9       Mesh over the whole block. The M9 straps are the block's
 --------------------------
 
 Static IR drop is judged at the workload's power plus 5 mW for each 256x256
-macro, 2 mW for each 256x64 and 1 mW for the 256x32 (71 mW at N = 10), and
+macro, 2 mW for each 256x64 and 1 mW for the 256x32 (75 mW at N = 10), and
 must be within 3% of the supply on each rail. Each rail is fed at points on
 the M9 straps at the line card's bump pitch, not over every strap, which
 would hide the drop. The pitch is not known yet, and the analysis assumes

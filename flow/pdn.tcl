@@ -22,23 +22,30 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # ----------------------------------------------------------------------------
 
+# Each connection climbs one layer, so no via stack leaves a wide pad on M6
+# or M7, and the M7 straps stay under the deck's 640 nm width limit. The
+# offsets are to strap centres. Both rails of the M8 and M9 mesh have a strap
+# within 6 um of every core edge, so the edge SRAMs are fed from above.
+# flow/bump_sources.py reads the M9 line for the sign-off IR sources, so rerun
+# it whenever those straps change.
 define_pdn_grid -name core_grid -voltage_domains CORE -pins [lindex $mesh_layers 1]
 
 add_pdn_stripe -grid core_grid -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core_grid -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core_grid -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
-add_pdn_stripe -grid core_grid -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
-add_pdn_stripe -grid core_grid -layer M8 -width 1.6   -spacing 1.6   -pitch 21.6 -offset 4.32
-add_pdn_stripe -grid core_grid -layer M9 -width 1.6   -spacing 1.6   -pitch 21.6 -offset 4.32
+add_pdn_stripe -grid core_grid -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.413
+add_pdn_stripe -grid core_grid -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.400 -starts_with GROUND
+add_pdn_stripe -grid core_grid -layer M8 -width 1.8   -spacing 3.6   -pitch 10.8 -offset 0.500 -starts_with GROUND
+add_pdn_stripe -grid core_grid -layer M9 -width 1.8   -spacing 3.6   -pitch 10.8 -offset 0.500 -starts_with GROUND
 
 add_pdn_connect -grid core_grid -layers {M1 M2}
 add_pdn_connect -grid core_grid -layers {M2 M5}
 add_pdn_connect -grid core_grid -layers {M5 M6}
 
-# M6 and M8 both run east-west, so the mesh is reached from the M5 straps
-# through stacks that only land on M6 and M7. Default via arrays break the
-# V6, V7 and V8 spacing of the DRC deck, so the cuts get a wider pitch.
-add_pdn_connect -grid core_grid -layers {M5 M8} -cut_pitch 0.078
+# The default cut arrays break the deck's V6 to V8 spacing, so each
+# connection above M5 gets its own cut pitch.
+add_pdn_connect -grid core_grid -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core_grid -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid core_grid -layers {M8 M9} -cut_pitch 0.114
 
 # ----------------------------------------------------------------------------
@@ -46,7 +53,7 @@ add_pdn_connect -grid core_grid -layers {M8 M9} -cut_pitch 0.114
 # ----------------------------------------------------------------------------
 
 # The SRAM supply pins are M4 bars across the whole macro. M5 straps over
-# each SRAM pick them up and join the M6 straps and the mesh above.
+# each SRAM pick them up and join the core M6 straps above it.
 define_pdn_grid -name sram_grid -macro -cells $sram_masters -voltage_domains CORE \
   -orient $macro_orients -halo [lrepeat 4 $macro_halo] -grid_over_boundary
 
@@ -54,7 +61,6 @@ add_pdn_stripe -grid sram_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -
 
 add_pdn_connect -grid sram_grid -layers {M4 M5}
 add_pdn_connect -grid sram_grid -layers {M5 M6}
-add_pdn_connect -grid sram_grid -layers {M5 M8} -cut_pitch 0.078
 
 # ----------------------------------------------------------------------------
 # Build
