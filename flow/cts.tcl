@@ -177,6 +177,75 @@ dict for {name clock} $sram_clocks {
 }
 
 # ----------------------------------------------------------------------------
+# Far sinks
+# ----------------------------------------------------------------------------
+
+# The ungated branch has few registers, so the builder drives them from its
+# upper levels without leaf clusters, and a wire of 40 to 75 um to a
+# register reached 84 ps of clock-pin slew at TT (run 04, limit 60).
+# Registers beyond far_sink_reach of such a buffer move, in groups of that
+# radius, to a copy of the buffer fed from the same net and placed at the
+# group's centre. Leaf clusters already keep their registers near.
+set far_sink_reach 20.0
+set clock_buffers {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match clkbuf_* $name] && ![string match clkbuf_leaf_* $name]
+      && [string match BUF* [[$inst getMaster] getName]]} {
+    lappend clock_buffers $inst
+  }
+}
+
+set index 0
+foreach driver $clock_buffers {
+  lassign [[$driver findITerm Y] getAvgXY] found driver_x driver_y
+  set far {}
+  foreach iterm [[[$driver findITerm Y] getNet] getITerms] {
+    if {[$iterm isOutputSignal] || ![regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]} continue
+    lassign [$iterm getAvgXY] found x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $far_sink_reach * $dbu} {
+      lappend far [list $iterm $x $y]
+    }
+  }
+
+  while {[llength $far]} {
+    lassign [lindex $far 0] seed seed_x seed_y
+    set group {}
+    set rest {}
+    foreach sink $far {
+      lassign $sink iterm x y
+      if {abs($x - $seed_x) + abs($y - $seed_y) <= $far_sink_reach * $dbu} {
+        lappend group $sink
+      } else {
+        lappend rest $sink
+      }
+    }
+    set far $rest
+
+    set buffer [odb::dbInst_create $block $clock_master far_clock_buffer_$index]
+    set net    [odb::dbNet_create $block far_clock_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    set sum_x 0
+    set sum_y 0
+    foreach sink $group {
+      lassign $sink iterm x y
+      $iterm disconnect
+      $iterm connect $net
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set count [llength $group]
+    lassign [row_point [$clock_master getWidth] [expr {$sum_x / $count}] [expr {$sum_y / $count}]] buffer_x buffer_y
+    $buffer setLocation $buffer_x $buffer_y
+    $buffer setPlacementStatus PLACED
+    puts [format "far sinks: %2d registers from %-32s to far_clock_buffer_%d" $count [$driver getName] $index]
+    incr index
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Branch balance
 # ----------------------------------------------------------------------------
 

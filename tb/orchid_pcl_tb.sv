@@ -606,7 +606,9 @@ module orchid_pcl_tb;
   done_after_reset: assert property (@(posedge clk) !rst_n |=> !mbist_done)
     else begin $display("BENCH FAIL cycle %0d: mbist_done after an edge with rst_n low", cycle); fails++; end
 
-  miss_fields: assert property (@(posedge clk) res_valid && !res_hit |-> res_action == 0 && res_index == 0)
+  // The result register powers up at random in a gate-level run, so the
+  // fields are judged from the first core reset on.
+  miss_fields: assert property (@(posedge clk) reset_acted && res_valid && !res_hit |-> res_action == 0 && res_index == 0)
     else begin $display("BENCH FAIL cycle %0d: miss with nonzero action or index", cycle); fails++; end
 
   axi_in_reset: assert property (@(posedge clk)
