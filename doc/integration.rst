@@ -87,10 +87,10 @@ pitch, pad size and array origin.
 The requirement's 3% of static drop per rail is the whole share of this flat
 block, from its M9 straps to its cells and macro pins. The drop in the top's
 own grid and bumps adds to it, so the top must budget that drop separately.
-The requirement gives 75 mW for the 23 macros. The sign-off analysis takes
-the macros' power from their Liberty views at the workload's activity
-instead, which came to 145 mW in run 03, so the analysed load is higher than
-the requirement's and the figure errs on the safe side.
+The sign-off analysis adds the requirement's figure for each macro (75 mW
+for the 23 macros) to the macros' own power from their Liberty views at the
+workload's activity. The macros came to 145 mW in run 03, so the analysed
+load is higher than the requirement's and the figure errs on the safe side.
 
 6 Test
 ======
