@@ -5,6 +5,7 @@
 # ----------------------------------------------------------------------------
 
 import argparse
+import copy
 import itertools
 import math
 import os
@@ -1680,6 +1681,186 @@ def grade_rules(image, keys):
 
 
 # ----------------------------------------------------------------------------
+# Directed set: unused fields
+# ----------------------------------------------------------------------------
+# Words that set fields which the image builder always leaves zero, loaded
+# over the directed image after its keys. The format check rejects them, so
+# they have files of their own. A field without a cut still adds nothing to
+# the index, and a node pointer that no tree stage reads is still an empty
+# list.
+
+UNUSED_TRIES = 40
+PARKED_KEYS = 3
+
+# Parked pointers: flow, dist and catch-all address
+PARKED = ((0, 6, 0), (0, 7, 1), (1, 6, 2), (1, 7, 3))
+
+
+class UnusedField:
+    def __init__(self, stage, addr, field, shift, offset):
+        self.stage = stage
+        self.addr = addr
+        self.field = field
+        self.shift = shift
+        self.offset = offset
+        self.bit = FIELD_LSB[field] + shift
+
+
+def unused_layout(rng, tree):
+    """Every field at every offset without a cut, in some node of each stage"""
+    found = []
+    nodes = {}
+    for stage, stage_nodes in sorted(tree.stages.items()):
+        root = stage in (1, TREE_STAGES)
+        wanted = {field: list(range(INDEX_BITS)) for field in FIELDS}
+        for offsets in wanted.values():
+            rng.shuffle(offsets)
+        order = sorted(stage_nodes.items())
+        rng.shuffle(order)
+        order.sort(key=lambda item: -sum(1 for f in FIELDS if f not in item[1].cuts))
+        for addr, node in order:
+            cuts = dict(node.cuts)
+            for field in FIELDS:
+                if field in node.cuts or not wanted[field]:
+                    continue
+                top = 28 if root and field in ('sa', 'da') else WIDTH[field]
+                shift = rng.randrange(top)
+                offset = wanted[field].pop()
+                cuts[field] = (shift, 0, offset)
+                found.append(UnusedField(stage, addr, field, shift, offset))
+            if len(cuts) > len(node.cuts):
+                nodes[(stage, addr)] = Node(stage, addr, cuts)
+                nodes[(stage, addr)].dit = node.dit
+        left = [(field, offsets) for field, offsets in wanted.items() if offsets]
+        if left:
+            raise SystemExit('directed: T%d has no free field for %s' % (stage, left))
+    return found, nodes
+
+
+def unused_faults(image, path, flow, key, result, fields):
+    """Unused fields on the path whose count raised to 1 changes the result"""
+    reached = set()
+    for node in path:
+        for unused in fields.get((node.stage, node.addr), ()):
+            fault = pcl_model.NodeFault(node.stage, flow, node.addr, unused.field, count_step=1)
+            if classify(image, key, fault=fault) != result:
+                reached.add(((node.stage, flow), unused.addr, unused.field))
+    return reached
+
+
+def unused_keys(rng, image, tree, found):
+    fields = {}
+    for unused in found:
+        fields.setdefault((unused.stage, unused.addr), []).append(unused)
+    elements = [((unused.stage, flow), unused.addr, unused.field)
+                for unused in found for flow in (0, 1) if unused.stage in FLOW_NODES[flow]]
+    where = {(unused.stage, unused.addr, unused.field): unused for unused in found}
+    seen = set()
+    keys = []
+    for element in elements:
+        if element in seen:
+            continue
+        (stage, flow), addr, field = element
+        unused = where[(stage, addr, field)]
+        node = tree.stages[stage][addr]
+        position = FLOW_NODES[flow].index(stage)
+        for _ in range(UNUSED_TRIES):
+            built = build_path(tree, rng, flow, position, node, 0, 1 << unused.offset,
+                               1 << unused.bit, 1 << unused.bit)
+            if built is None:
+                continue
+            path, indices, leaf, packed = built
+            key = pcl_model.key_unpack(packed)
+            trace = {}
+            result = classify(image, key, trace)
+            want = [(n.stage, n.addr) for n in path] + [(LEAF_STAGE[flow], leaf)]
+            if not result[0] or trace['reads'] != want:
+                continue
+            reached = unused_faults(image, path, flow, key, result, fields)
+            if element in reached:
+                seen |= reached
+                keys.append(key)
+                break
+    missed = [element for element in elements if element not in seen]
+    return keys, seen, missed
+
+
+def parked_pointers(rng, image):
+    """Node pointers in free DIT entries with a dist that outlasts the tree"""
+    free = [entry for entry in range(DEPTH) if not image.dit[entry]]
+    lines = []
+    keys = []
+    for flow, dist, addr in PARKED:
+        entry = free.pop(rng.randrange(len(free)))
+        ptr = ptr_pack(addr, dist, 1, first=0, count=pcl_model.RULE_STAGES)
+        lines.append((TARGET_DIT, entry, dit_pack(ptr, flow)))
+        for _ in range(PARKED_KEYS):
+            packed = rng.getrandbits(KEY_BITS) & ~DIT_BITS
+            packed |= ((entry >> 4) << 100) | ((entry & 15) << 68)
+            keys.append(pcl_model.key_unpack(packed))
+    return lines, keys
+
+
+def build_unused(rng, image, tree):
+    found, nodes = unused_layout(rng, tree)
+    view = copy.copy(tree)
+    view.stages = {stage: dict(stage_nodes) for stage, stage_nodes in tree.stages.items()}
+    extra = image.copy()
+    lines = []
+    for (stage, addr), node in sorted(nodes.items()):
+        view.stages[stage][addr] = node
+        lines.append((target_tree(stage), addr, node.word))
+        extra.write(target_tree(stage), addr, node.word)
+    keys, seen, missed = unused_keys(rng, extra, view, found)
+    if missed:
+        raise SystemExit('directed: no key for unused fields %s' % missed[:4])
+
+    # A node pointer whose node bit is lost would read a catch-all rule
+    parked_lines, parked = parked_pointers(rng, extra)
+    for target, addr, data in parked_lines:
+        extra.write(target, addr, data)
+    cleared = extra.copy()
+    for _, entry, data in parked_lines:
+        cleared.dit[entry] = data & ~ptr_pack(dist=7, node=1)
+    for key in parked:
+        if classify(extra, key)[0] or not classify(cleared, key)[0]:
+            raise SystemExit('directed: parked pointer key %s' % (key,))
+
+    # Only the unused fields may break the format rules
+    allowed = ('shift/offset set without count', 'node pointer with first/count set',
+               'beyond the tree')
+    errors = [e for e in pcl_model.check_formats(extra) if not any(a in e for a in allowed)]
+    if errors:
+        raise SystemExit('directed: unused-field words %s' % errors[:4])
+
+    keys += parked
+    rng.shuffle(keys)
+    figures = dict(fields=found, seen=seen, parked=parked_lines, parked_keys=len(parked))
+    return extra, lines + parked_lines, keys, figures
+
+
+def unused_lines(figures, keys):
+    out = ['Unused fields, loaded after the keys above from updates_unused.hex. A field']
+    out.append('without a cut carries a shift and an offset. A field and offset pair is')
+    out.append('reached when raising that field\'s count to 1 changes the result of a key.')
+    out.append('Half   Pairs  Reached')
+    for half in HALVES:
+        stage = half[0]
+        pairs = set((u.field, u.offset) for u in figures['fields'] if u.stage == stage)
+        reached = set((u.field, u.offset) for u in figures['fields'] if u.stage == stage
+                      and (half, u.addr, u.field) in figures['seen'])
+        out.append('%-5s  %5d  %3d/%d' % (half_name(half), len(pairs), len(reached),
+                                          len(FIELDS) * INDEX_BITS))
+    out.append('Node words written   %d' % len(set((u.stage, u.addr) for u in figures['fields'])))
+    out.append('Parked node pointers %d DIT entries (flow, dist): %s' % (
+        len(figures['parked']), ', '.join('%d %d' % (flow, dist) for flow, dist, _ in PARKED)))
+    out.append('Parked pointer keys  %d, all miss, all hit with the node bit cleared' %
+               figures['parked_keys'])
+    out.append('Keys                 %d' % len(keys))
+    return out
+
+
+# ----------------------------------------------------------------------------
 # Directed set: build and files
 # ----------------------------------------------------------------------------
 
@@ -1843,9 +2024,15 @@ def directed_set(folder):
                   'prot action comment\n')
         for rule in sorted(rules, key=lambda r: r.index):
             out.write(rule.text().rstrip() + '\n')
+    extra, lines, extra_keys, figures = build_unused(random.Random(config['seed'] + 1),
+                                                     image, tree)
+    write_updates(os.path.join(folder, 'updates_unused.hex'), lines)
+    write_keys(os.path.join(folder, 'keys_unused.hex'), extra_keys,
+               [classify(extra, key) for key in extra_keys])
     with open(os.path.join(folder, 'stats.txt'), 'w') as out:
         out.write(directed_stats(config, image, tree, entries, late, keys, tree_count, missed,
                                  graded, rules_graded))
+        out.write('\n' + '\n'.join(unused_lines(figures, extra_keys)) + '\n')
 
 
 def write_set(name, folder):

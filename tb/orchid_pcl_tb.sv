@@ -996,6 +996,17 @@ module orchid_pcl_tb;
     wait_cycles(key_count + 100);
     stop_keys();
     drain();
+
+    // Unused fields over the same image
+    read_updates(case_file("directed", "updates_unused.hex"), update_image, update_count);
+    read_keys(case_file("directed", "keys_unused.hex"), 0);
+    $display("case set directed, unused fields: %0d updates, %0d keys", update_count, key_count);
+    load_updates(update_image, update_count);
+    key_next = 0;
+    start_keys(1);
+    wait_cycles(key_count + 100);
+    stop_keys();
+    drain();
   endtask
 
   task automatic test_workload();
