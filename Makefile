@@ -178,9 +178,13 @@ final-report: final
 
 # Everything from a clean checkout to GDS, then the sign-off command and the
 # project's own checks. Every part runs, and any failure fails the target.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
+# the main figures.
+SIGNOFF_FLAGS ?=
+
 signoff: place-check cts-report final-report
 	@status=0; \
-	signoff run signoff/orchid_pcl.toml --out $(SIGNOFF_OUT) -j $(NUM_CORES) || status=1; \
+	signoff run signoff/orchid_pcl.toml --out $(SIGNOFF_OUT) -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
 	exit $$status
 
