@@ -403,7 +403,9 @@ report_stage_timing cts_before_repair
 
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+set kept [keep_gate_enables [concat $clock_root_gates $clock_leaf_gates]]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+unset_dont_touch $kept
 
 detailed_placement
 check_placement -verbose

@@ -41,7 +41,13 @@ report_stage_timing ${stage}_fast_before_repair
 if {$routed} {
   global_route -start_incremental
 }
+# Liberty's slew limit is tighter at FF (320 ps) than at SS, so the design
+# rules are repaired here too (a register driving 89 loads read 329 ps
+# at FF in run 05).
+repair_design -slew_margin 10 -cap_margin 10
+set kept [keep_gate_enables [concat $clock_root_gates $clock_leaf_gates]]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+unset_dont_touch $kept
 detailed_placement
 if {$routed} {
   global_route -end_incremental -congestion_report_file [stage_report ${stage}_congestion_hold.rpt]

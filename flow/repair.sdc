@@ -20,3 +20,10 @@ set_false_path -setup -from [get_ports scan_en]
 # ctl_clk. A second, hold-only budget from clk lets repair see both.
 set control_inputs [get_ports -filter "direction == input" {ctl_rst_n axi_*}]
 set_input_delay {*}[at_mean_arrival clk] -min 0 -add_delay $control_inputs
+
+# Routing cost the scan and control inputs up to 24 ps of hold against the
+# global-route estimate in run 05 (scan_in to the chain heads, axi_wdata to
+# the control registers), because their wires from the edge are long. Their
+# hold is repaired against 25 ps more than the budget.
+set_input_delay {*}[at_mean_arrival clk] -min -25 -add_delay [get_ports {scan_in*}]
+set_input_delay {*}[at_mean_arrival clk] -min -25 -add_delay $control_inputs

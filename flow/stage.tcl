@@ -115,3 +115,31 @@ proc report_stage_area {stage} {
   puts "$stage area"
   puts [read [open [stage_report ${stage}_area.txt]]]
 }
+
+# Nets on the buffer chain into a clock-gate enable. The gate's check is
+# against the early clock at the root, so a hold buffer shared with its
+# enable costs setup that the other loads do not need (ctl_clk_en missed
+# setup by 24 ps in run 05). Hold repair leaves these nets alone and delays
+# the other loads behind them. The nets are returned, so that the caller
+# can free them again, since the mark is kept in the database.
+proc keep_gate_enables {gates} {
+  set block [ord::get_db_block]
+  set kept {}
+  foreach name $gates {
+    set net [[[$block findInst $name] findITerm ENA] getNet]
+    while {$net ne "NULL"} {
+      set sta_net [get_nets [string map {\\ {}} [$net getName]]]
+      set_dont_touch $sta_net
+      lappend kept $sta_net
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} break
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+  return $kept
+}
