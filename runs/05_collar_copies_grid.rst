@@ -164,3 +164,80 @@ its first pass, against 16,266 for the whole first pass of the original
 route, so the run was stopped and the stage was left out of the flow. The
 cause was not found in the time left. The sign-off run of section 7 is
 therefore on the database without the ECO.
+
+7 Sign-off
+==========
+
+The whole sign-off command ran on the routed database
+(``signoff run signoff/orchid_pcl.toml --record``, 43 minutes at eight
+jobs). It passed 23 checks and failed five: ``slack``, ``electrical``, and
+``ir``, ``drc`` and ``clocks`` only because their pending rows from run 03
+no longer had anything to hold. The main figures are given in the following
+table.
+
+=============================== ====================== ======================
+Figure                          Run 03                 Run 05
+=============================== ====================== ======================
+Setup slack, SS                 -102.4 ps (341 ends)   -24.0 ps (1 end)
+Hold slack, worst mode          -14.1 ps (shift)       -9.2 ps (shift, FF)
+Port-register skew, SS          100.3 ps               22.8 ps
+Clock-pin slew, TT              89.4 ps                28.9 ps
+Static IR drop, worst rail      7.34%                  1.83%
+DRC markers beyond stock rules  398                    0
+Slew over the FF limit          --                     29 pins, 9 ps
+Power at the workload           --                     191.4 mW
+Wire length                     --                     628,666 um
+=============================== ====================== ======================
+
+The failing lines of the report were:
+
+::
+
+    FAIL  electrical   16 of 19 items passed
+          fail slew/func/FF: 29 pins over; worst _55067_/A1 0.3292 ns (at most 0.32)
+    FAIL  slack        43 of 54 items passed
+          fail setup/func/SS: -0.023965 ns (at least 0), ctl_clk_en to u_ctl_gate.u_icg/ENA
+          fail hold/func/SS: -0.008535 ns (at least 0), scan_in[1] to
+               g_tree[3].u_stage.inv_out_q[27]$_DFF_P_/SI
+          fail hold/shift/FF: -0.009199 ns (at least 0), axi_wdata[14] to
+               u_csr.write_data[14]$_DFFE_PP_/D
+
+The 29 pins are the loads of ``g_tree[1].u_stage.g_half[1].word[12]``, which
+drives 89 pins. The flow repaired design rules at SS only, where Liberty's
+slew limit is looser than at FF.
+
+8 Own checks
+============
+
+The project's own checks on the routed netlist gave the following results
+(``make checks``, and ``make checks-selftest``, in which every check failed
+on its bad input).
+
+=============================== ================================== ========
+Check                           Figure                             Result
+=============================== ================================== ========
+Skew, clk                       62.9 ps SS, 45.2 ps FF             pass
+SLVT share                      8.8%                               pass
+Idle against full-load power    5.9% (1.42 against 24.09 mW)       pass
+Scan chains                     16, longest 710 flops              pass
+Scan shift                      every chain, 774 cycles            pass
+Test logic on macro pins        3 of 3,590 inputs with 2 gates     fail
+Control outputs after reset     scan_out unknown                   fail
+=============================== ================================== ========
+
+On three tree-stage SRAMs, synthesis folded the collar gate of one address
+bit into the cut logic, so the select meets the functional value two gates
+before the pin. The flow ends each scan chain on a flop whose synthesised
+name shows a synchronous clear, but some clears come from other terms than
+the core reset (``u_mbist.element[0]`` at MBIST start, the rule-stage fail
+flags by ``test_clear``), so the chain outputs stay unknown after reset.
+
+9 Outcome
+=========
+
+The collar select, the power grid and the clock tree are closed by this
+run. Three flow changes follow from section 7 (commit ``4833dce``): the
+buffer chains into clock-gate enables are kept from hold repair, the FF
+hold session also repairs slew and capacitance, and scan and control inputs
+are repaired against 25 ps more hold. They were not yet routed when this
+record was written. The folded collar gates and the chain ends stay open.

@@ -21,4 +21,6 @@ Run Stage reached                  Setup WNS    Setup TNS Hold WNS  Overflow  DR
                                                 ps        (shift)
 04  Global route                   -123.6 ps    -45,277   +25.0 ps  0         --        60,126     55.7%     04_select_copies_clock_tree
                                                 ps        (FF)
+05  GDS, whole sign-off run        -24.0 ps     -24.0 ps  -9.2 ps   0         0         54,361     55.1%     05_collar_copies_grid
+                                                          (shift)
 === ============================== ============ ========= ========= ========= ========= ========== ========= ================

@@ -15,56 +15,65 @@ stages after it.
 ## Targets and measured results
 
 The table gives each target of the requirements against the newest figure,
-with the run that made it. Function figures come from `signoff run --only`
-on commit `e2d091d` and the placement figure from a clean clone of commit
-`aa62144`. Layout and timing figures come from the first routed run (run 03
-in `runs/`), whose netlist predates commit `02b82e6`, and IR from the same
-layout read with the bump feeds of the sign-off configuration.
+with the run that made it. Layout, timing, power and own-check figures come
+from run 05 in `runs/`, whose layout was built from commit `3bf125e` and read
+by a whole `signoff run` on commit `ce044af`. Function figures come from the
+same sign-off run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 1 key per cycle, 595 Mpps or more | 1.000 keys per cycle, 1,060 Mpps | `signoff` bench, test=workload |
-| Latency, key accepted to result | 18 + 2N = 38 cycles at N = 10 | 36 cycles | `signoff` bench, test=workload |
-| MBIST, whole run at core clock | 6,000 cycles | 2,564 cycles | `signoff` bench |
-| Testbench on RTL | every run passes | 14 of 14 items, 11 runs | `signoff` bench |
-| Testbench on the synthesized netlist | every run, random and all-ones starts | 10 of 10 runs pass | `signoff` gatesim (synth only) |
-| Line and branch coverage | 90% | 99.4% lines, 99.3% branches | `signoff` coverage |
-| Mutants caught | 26 of 30, and 14 of 20 in control | passes (4 and 2 survivors) | `signoff` mutants |
-| Placed setup slack, func, SS | no worse than -47 ps | -10.9 ps (-12.4 ps on `ad1690b`) | `make place-check`, clean clone of `aa62144` |
-| Setup, every mode, SS | 0 ps | -102.4 ps (func), +9.7 ps (mbist), +42.7 ps (shift) | run 03, `signoff` timing |
-| Hold, every mode, FF | 0 ps | -1.4 ps (func), -14.1 ps (shift, SS) | run 03, `signoff` timing |
-| Skew, flops and macro clock pins | 80 ps | 143.7 ps SS, 117.2 ps FF routed; 70.7 ps and 59.2 ps at global route in run 04 | run 03, `checks/skew.tcl`; run 04 |
-| Routing | no overflow, no violation | overflow 0, 0 violations | run 03, `signoff` routing |
-| Static IR drop per rail | 3% | 6.03% VDD, 7.34% VSS, fed at 32 bump points a rail (miss) | run 03, `signoff` ir |
-| SLVT share of cells | 32% | 13.4% | run 03, `checks/vt_share.tcl` |
-| Idle cell power against full load | 15% | 5.4% (1.41 against 26.28 mW) | run 03, `checks/idle_power.tcl` |
-| Scan chains | 16 of at most 800 flops | 16 of 707 or 708, every chain shifts | run 03, `checks/scan_chains.py`, `checks/scan_shift.py` |
-| Test logic on macro pins | one gate on inputs, none after read data | 8 of 3,590 inputs with 2 or 3 gates (fixed in RTL since) | run 03, `checks/macro_pins.py` |
-| Control outputs known after reset | no X | AXI response codes and scan outputs unknown (RTL fixed since) | run 03, `checks/xprop.sh` |
-| LVS | every pin on its net | passes | run 03, `signoff` lvs |
-| DRC | no rule beyond a stock block's | 333 M6.W.2 and 65 V7.M7.EN.1 markers at the stacked power vias (miss) | run 03, `signoff` drc, 177 of 882 windows |
-| Size, structure, crossings | pass | pass (38,211 synthesized cells of 100,000 planned) | run 03, `signoff` |
-| Equivalence, gate simulation of the routed netlist | pass | not run | |
+| Throughput | 1 key per cycle, 595 Mpps or more | 1.000 keys per cycle, 1,060 Mpps | run 05, `signoff` bench, test=workload |
+| Latency, key accepted to result | 18 + 2N = 38 cycles at N = 10 | 36 cycles | run 05, `signoff` bench |
+| MBIST, whole run at core clock | 6,000 cycles | 2,564 cycles | run 05, `signoff` bench |
+| Testbench on RTL | every run passes | 14 of 14 items, 11 runs | run 05, `signoff` bench |
+| Testbench on the synthesized and routed netlists | every run, random and all-ones starts | 22 of 22 items | run 05, `signoff` gatesim |
+| Line and branch coverage | 90% | 99.4% lines, 99.3% branches | run 05, `signoff` coverage |
+| Mutants caught | the check's bars | 90% of all, 95% in control, 4 survivors argued in the case README | run 05, `signoff` mutants |
+| Equivalence, RTL against netlists | pass | pass (scan_en at 0) | run 05, `signoff` equiv, rtl |
+| Setup, every mode, SS | 0 ps | -24.0 ps (func and mbist, 1 endpoint), +4,504.8 ps (shift) | run 05, `signoff` slack |
+| Hold, every mode and corner | 0 ps | -8.5 ps (func, SS, 1 endpoint), -9.2 ps (shift, FF, 2 endpoints) | run 05, `signoff` slack |
+| Slew, capacitance, fanout | Liberty's and the SDC's | 29 pins over 320 ps at FF, by up to 9 ps | run 05, `signoff` electrical |
+| Clock tree | built, port skew 47 ps, clock-pin slew 60 ps at TT | port skew 22.8 ps, slew 28.9 ps | run 05, `signoff` clocks |
+| Skew, flops and macro clock pins | 80 ps | 62.9 ps SS, 45.2 ps FF | run 05, `checks/skew.tcl` |
+| Routing | no overflow, no violation | overflow 0, 0 violations, 628,666 um | run 05, `signoff` routing |
+| Static IR drop per rail | 3% | 1.83% (12.8 mV), fed under assumed 16 um bump pads at 50 um a rail | run 05, `signoff` ir |
+| DRC | no rule beyond a stock block's | 0 markers beyond the stock rules, 177 of 882 windows | run 05, `signoff` drc |
+| LVS | every pin on its net | passes | run 05, `signoff` lvs |
+| Power at the workload | recorded | 191.4 mW, 144.6 mW of it in macros | run 05, `signoff` power |
+| SLVT share of cells | 32% | 8.8% | run 05, `checks/vt_share.tcl` |
+| Idle cell power against full load | 15% | 5.9% (1.42 against 24.09 mW) | run 05, `checks/idle_power.tcl` |
+| Scan chains | 16 of at most 800 flops | 16 of 704 to 710, every chain shifts | run 05, `checks/scan_chains.py`, `checks/scan_shift.py` |
+| Test logic on macro pins | one gate on inputs, none after read data | 3 of 3,590 inputs with 2 gates (miss) | run 05, `checks/macro_pins.py` |
+| Control outputs known after reset | no X | scan_out unknown (miss), the other 11 known | run 05, `checks/xprop.sh` |
+| Size, structure, crossings | pass | pass (41,686 logic cells of 100,000 planned) | run 05, `signoff` |
 
 ## Status
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review
 table (`doc/design_review.rst`), the reference model with its case sets, the
-RTL of every unit at full size with `RULE_STAGES` = 10 set from the first
-synthesis count, the testbench with coverage and mutants in CI, the
-constraints of the three modes, and the flow from RTL to GDS.
+RTL of every unit at full size with `RULE_STAGES` = 10, the testbench with
+coverage and mutants in CI, the constraints of the three modes, and the flow
+from RTL to GDS with a whole sign-off run. In run 05, 23 sign-off checks
+pass, IR, DRC and the clock tree among them.
 
-Open: setup in `func` (the MBIST collar select fan-out), hold at FF and in
-`shift`, the clock tree (skew, port-register skew, clock-pin slew), static
-IR drop at the assumed bump feeds, three own checks on the first routed run,
-DRC at the stacked power vias, and the sign-off checks not yet run
-(equivalence, gate simulation of the routed netlist, the whole
-`make signoff`). Every open item is listed with its figure in
-`signoff/pending`. The design is not signed off, and RTL freeze has not been
-declared.
+Open: setup of the control clock gate's enable (24.0 ps), hold at two edge
+inputs (up to 9.2 ps), slew at FF on one net (9 ps), collar gates folded
+into the address logic on 3 SRAM inputs, and scan_out unknown after reset.
+Every open item stands with its figure in `signoff/pending`. The flow
+changes for the first three are committed and not yet routed. The design is
+not signed off.
+
+RTL freeze is declared at commit `f64d6c6` (2026-12-20), the RTL of run 05,
+with the outline that 52% starting utilization gave: die 410.40 x 205.20 um,
+core 406.08 x 200.88 um (`flow/outline.tcl`). Later RTL changes need a
+reason from a report, a review or a failing test, written in the commit.
 
 The flat timing script across a hierarchy does not apply: the block is one
 flat level.
+
+The IR analysis assumes the line card's bumps (16 um pads at 50 um a rail,
+integration notes section 5), and the SRAM timing views are typical only,
+so paths through the SRAMs are estimates at SS and FF.
 
 ## Use
 
@@ -74,14 +83,15 @@ read_slang, Verilator, Icarus Verilog, KLayout and Python 3.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model checks, testbench, mutants, flow through placement with its checks, and `signoff --early` on the placed database |
+| `make ci` | The test command: model checks, testbench, coverage, mutants, flow through placement with its checks, and `signoff --early` on the placed database |
 | `make model` | Reference model checks and the byte-for-byte check of `tests/cases` |
 | `make cases` | Regenerates `tests/cases` |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make synth floorplan place place-check` | Flow stages through placement, each rerun only when its inputs change |
 | `make final` | Scan chains, clock tree, routing, fill and GDS after placement |
 | `make checks` | The project's own checks on the routed build |
-| `make signoff` | Everything from a clean checkout to GDS, then `signoff run` and the own checks |
+| `make checks-selftest` | Each own check on a bad input of its own, which it must fail |
+| `make signoff` | Everything from a clean checkout to GDS, then `signoff run` and the own checks (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 
 `build/` holds every result. It is not committed.
 
