@@ -155,11 +155,16 @@ route: cts
 	  $(FLOW_BUILD)/5_1_grt.odb,$(NUM_CORES),STAGE=grt INPUT=5_1_grt_slow.odb OUTPUT=5_1_grt.odb $(OPENROAD) flow/hold.tcl)
 	$(call stage,route,$(FLOW_BUILD)/5_1_grt.odb flow/route.tcl $(STAGE_COMMON), \
 	  $(FLOW_BUILD)/5_2_route.odb,$(NUM_CORES),$(OPENROAD) flow/route.tcl)
+	$(call stage,eco,$(FLOW_BUILD)/5_2_route.odb flow/eco.tcl $(STAGE_COMMON), \
+	  $(FLOW_BUILD)/5_3_eco.odb,, \
+	  MODE=func INPUT=5_2_route.odb $(OPENROAD) flow/eco.tcl && \
+	  MODE=mbist INPUT=5_3_eco.odb $(OPENROAD) flow/eco.tcl && \
+	  MODE=shift INPUT=5_3_eco.odb $(OPENROAD) flow/eco.tcl)
 
 # The DEF is streamed with a run-time copy of the platform's layer file, made
 # in the DEF's own folder, because KLayout reads its LEF paths from there.
 final: route
-	$(call stage,final,$(FLOW_BUILD)/5_2_route.odb flow/final.tcl $(STAGE_COMMON), \
+	$(call stage,final,$(FLOW_BUILD)/5_3_eco.odb flow/final.tcl $(STAGE_COMMON), \
 	  $(FINAL_BUILD)/6_final.def,,FINAL_BUILD=$(FINAL_BUILD) $(OPENROAD) flow/final.tcl)
 	$(call stage,gds,$(FINAL_BUILD)/6_final.def flow/layout_picture.py, \
 	  $(FINAL_BUILD)/6_final.gds,, \

@@ -10,7 +10,7 @@ source flow/stage.tcl
 set final_dir [expr {[info exists ::env(FINAL_BUILD)] ? $::env(FINAL_BUILD) : "build/final"}]
 file mkdir $final_dir
 
-read_db $build_dir/5_2_route.odb
+read_db $build_dir/5_3_eco.odb
 
 set block [ord::get_db_block]
 report_stage_area final
