@@ -155,11 +155,11 @@ route: cts
 	  $(FLOW_BUILD)/5_1_grt.odb,$(NUM_CORES),STAGE=grt INPUT=5_1_grt_slow.odb OUTPUT=5_1_grt.odb $(OPENROAD) flow/hold.tcl)
 	$(call stage,route,$(FLOW_BUILD)/5_1_grt.odb flow/route.tcl $(STAGE_COMMON), \
 	  $(FLOW_BUILD)/5_2_route.odb,$(NUM_CORES),$(OPENROAD) flow/route.tcl)
-	$(call stage,eco,$(FLOW_BUILD)/5_2_route.odb flow/eco.tcl $(STAGE_COMMON), \
+	$(call stage,eco,$(FLOW_BUILD)/5_2_route.odb flow/eco.tcl flow/eco_swaps.tcl flow/eco_apply.tcl $(STAGE_COMMON), \
 	  $(FLOW_BUILD)/5_3_eco.odb,, \
-	  MODE=func INPUT=5_2_route.odb $(OPENROAD) flow/eco.tcl && \
-	  MODE=mbist INPUT=5_3_eco.odb $(OPENROAD) flow/eco.tcl && \
-	  MODE=shift INPUT=5_3_eco.odb $(OPENROAD) flow/eco.tcl)
+	  rm -f $(FLOW_BUILD)/eco_swaps.txt && \
+	  for mode in func mbist shift; do MODE=$$mode $(OPENROAD) flow/eco.tcl || exit 1; done && \
+	  $(OPENROAD) flow/eco_apply.tcl)
 
 # The DEF is streamed with a run-time copy of the platform's layer file, made
 # in the DEF's own folder, because KLayout reads its LEF paths from there.
@@ -189,7 +189,7 @@ SIGNOFF_FLAGS ?=
 
 signoff: place-check cts-report final-report
 	@status=0; \
-	signoff run signoff/orchid_pcl.toml --out $(SIGNOFF_OUT) -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/orchid_pcl.toml --out $(SIGNOFF_OUT) -j $(NUM_CORES) -D final=$(FINAL_BUILD) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
 	exit $$status
 

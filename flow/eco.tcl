@@ -7,16 +7,19 @@
 # -0.7 ps at FF in run 06). A data cell on such a path moves to the next
 # slower threshold flavour of the same cell, which has the same footprint
 # and pins, so no wire changes. Each mode's own constraints are read in a
-# session of its own at FF, as at sign-off, and the sessions run in turn on
-# the same database.
+# session of its own at FF, as at sign-off. Extraction drops the router's
+# patches from the database, so these sessions only write the swaps, which
+# flow/eco_apply.tcl makes on the routed database.
 source flow/settings.tcl
 set kit_corners [lindex $repair_corners 1]
 source flow/kit.tcl
 source flow/stage.tcl
 
 set mode $::env(MODE)
-read_db $build_dir/$::env(INPUT)
+set swaps $build_dir/eco_swaps.txt
+read_db $build_dir/5_2_route.odb
 set block [ord::get_db_block]
+source flow/eco_swaps.tcl
 
 # The session times with the extracted parasitics only once they are read
 # back from a SPEF.
@@ -58,6 +61,9 @@ for {set round 0} {$round < 10} {incr round} {
       if {$master eq "" || $master eq "NULL"} continue
       puts [format "eco: %s %s to %s" [$inst getName] [[$inst getMaster] getName] [$master getName]]
       $inst swapMaster $master
+      set out [open $swaps a]
+      puts $out [list [$inst getName] [$master getName]]
+      close $out
       incr swapped
       incr changed
       break
@@ -68,4 +74,3 @@ for {set round 0} {$round < 10} {incr round} {
 
 report_stage_timing eco_${mode}_FF
 puts "eco: $swapped cells moved to a slower threshold in $mode"
-write_db $build_dir/5_3_eco.odb

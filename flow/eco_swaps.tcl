@@ -1,0 +1,14 @@
+# ----------------------------------------------------------------------------
+# eco_swaps.tcl
+# Threshold swaps of the ECO, applied to the loaded database
+# ----------------------------------------------------------------------------
+
+if {[file exists $swaps]} {
+  set in [open $swaps]
+  foreach line [split [read $in] \n] {
+    if {[llength $line] != 2} continue
+    lassign $line name master
+    [[ord::get_db_block] findInst $name] swapMaster [[ord::get_db] findMaster $master]
+  }
+  close $in
+}
