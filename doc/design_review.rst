@@ -112,9 +112,9 @@ named as a testbench run (``bench: test=NAME``), a flow stage
        the input is budgeted at half the core period (design specification,
        section 6.4).
      - ``signoff: slack`` (gating, ``func`` and ``mbist``),
-       ``signoff: sdc``. Run 05: sdc passes, and the gate enable misses
-       setup by 24.0 ps at SS through a hold buffer shared with another
-       load, a miss that stands in the pending list
+       ``signoff: sdc``. Run 06: sdc and slack pass, setup +23.3 ps at SS
+       (run 05 missed 24.0 ps on the gate enable, through a hold buffer
+       shared with another load)
    * - 9
      - With every M9 strap taken as a feed, the IR analysis read under 1%
        and showed nothing, while feeds at a realistic bump pitch read
@@ -124,7 +124,7 @@ named as a testbench run (``bench: test=NAME``), a flow stage
        of 50 um, stated in the integration notes, section 5. The limit stays the
        requirement's 3% for this flat block (design specification, section
        9.3).
-     - ``signoff: ir``. Run 05: 1.83% at most, fed under 16 um bump pads
+     - ``signoff: ir``. Runs 05 and 06: 1.83% at most, fed under 16 um bump pads
        at 50 um a rail (run 03, with single points and a thinner mesh:
        6.03% on VDD and 7.34% on VSS)
    * - 10
@@ -138,9 +138,8 @@ named as a testbench run (``bench: test=NAME``), a flow stage
        gated and ungated branches (design specification, sections 9.1 and
        11.4).
      - ``flow: cts``, ``checks/skew.tcl``,
-       ``signoff: slack`` (hold at FF). Run 05: skew 62.9 ps at SS and
-       45.2 ps at FF, macros within the spread, and no hold miss at an SRAM
-       input (two hold misses at edge inputs stand in the pending list)
+       ``signoff: slack`` (hold at FF). Run 06: skew 63.1 ps at SS and
+       44.5 ps at FF, macros within the spread, and hold +2.6 ps at FF
    * - 11
      - Choosing ``RULE_STAGES`` from the first cell count could pick 10
        stages, which gives a latency of 36 cycles against a fixed bound of

@@ -23,4 +23,6 @@ Run Stage reached                  Setup WNS    Setup TNS Hold WNS  Overflow  DR
                                                 ps        (FF)
 05  GDS, whole sign-off run        -24.0 ps     -24.0 ps  -9.2 ps   0         0         54,361     55.1%     05_collar_copies_grid
                                                           (shift)
+06  GDS and ECO, SIGNOFF PASS     +23.3 ps     0         +2.6 ps   0         0         54,365     55.1%     06_gate_enables_eco
+                                                          (FF)
 === ============================== ============ ========= ========= ========= ========= ========== ========= ================
