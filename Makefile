@@ -47,7 +47,7 @@ endef
 .PHONY: synth outline floorplan place place-check check-floorplan-selftest
 
 synth:
-	$(call stage,synth,$(RTL_FILES) flow/config.mk,$(FLOW_BUILD)/1_synth.v,$(SYNTH_DONT_USE), \
+	$(call stage,synth,$(RTL_FILES) flow/config.mk flow/synth.tcl flow/collar_map.v,$(FLOW_BUILD)/1_synth.v,$(SYNTH_DONT_USE), \
 	  rm -rf $(ORFS_WORK) && \
 	  $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ORFS_WORK) \
 	    NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(SYNTH_DONT_USE)' $(ORFS_NETLIST) && \

@@ -130,8 +130,22 @@ def main():
             parity ^= 1
             source = (name, "QN")
 
+        # scan_out passes buffers and inverters, and may pass a scan-out gate:
+        # a two-input AND whose other input is scan_en, through buffers and
+        # an even number of inverters.
         port = "scan_out[%d]" % chain
         tail, _, inversions = design.back_through_buffers(design.resolve(port))
+        if tail is not None and tail[0] != "port" and design.master(tail[0]).startswith("AND2"):
+            gate_inputs = dict(design.inputs(tail[0]))
+            enabled = []
+            for pin, net in gate_inputs.items():
+                driver, _, enable_inversions = design.back_through_buffers(net)
+                if driver == ("port", "scan_en") and enable_inversions % 2 == 0:
+                    enabled.append(pin)
+            if len(enabled) == 1 and len(gate_inputs) == 2:
+                data = [net for pin, net in gate_inputs.items() if pin not in enabled][0]
+                tail, _, data_inversions = design.back_through_buffers(data)
+                inversions += data_inversions
         parity ^= inversions % 2
         if tail != source:
             found = "nothing" if tail is None else "%s/%s" % (netlist.plain(tail[0]), tail[1])

@@ -53,6 +53,8 @@ expect macro_pins "^FAIL macro_pins:u_dit\.u_sram\.u_macro [2-9]" \
   $python checks/macro_pins.py "$work/extra_gate.v" --report "$work/macro_pins.txt"
 expect scan_chains "^FAIL scan_chains:chain0 801 " \
   $python checks/scan_chains.py "$work/chain_801.txt" "$netlist"
+expect scan_out_gate "^FAIL scan_chains:chain0 .*scan_out\[0\] driven by scan_out_gate_0/Y" \
+  $python checks/scan_chains.py "$chains" "$work/ungated_out.v"
 expect vt_share "^FAIL vt_share [0-9]" \
   env ODB="$work/slvt_heavy.odb" $openroad_run checks/vt_share.tcl
 expect skew "^FAIL skew:clk:slow .*($early_pin to" \

@@ -72,6 +72,22 @@ def main():
         out.write(edited(start, close, statement, "selftest_floating"))
 
     # ------------------------------------------------------------------------
+    # The scan-out gate of chain 0 enabled by its own data input
+    # ------------------------------------------------------------------------
+
+    gate = next((name for name in design.instances if netlist.plain(name) == "scan_out_gate_0"), None)
+    if gate is None:
+        sys.exit("selftest: no scan_out_gate_0 in %s" % arguments.netlist)
+    data = design.instances[gate][1]["A"]
+    start = text.index(escaped(gate) + " (")
+    close = text.index(";", start)
+    statement, count = re.subn(r"\.B\(\s*[^)]*?\s*\)", ".B(%s)" % escaped(data), text[start:close])
+    if count != 1:
+        sys.exit("selftest: scan_out_gate_0 has no single B pin")
+    with open(os.path.join(arguments.out, "ungated_out.v"), "w") as out:
+        out.write(text[:start] + statement + text[close:])
+
+    # ------------------------------------------------------------------------
     # Chain files
     # ------------------------------------------------------------------------
 

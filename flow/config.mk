@@ -41,3 +41,6 @@ export ADDER_MAP_FILE         =
 export SYNTH_ARGS             = -noabc
 export ABC_CLOCK_PERIOD_IN_PS = 943
 export SYNTH_HIERARCHICAL     = 0
+
+# The flow's script with the collar multiplexers mapped on their own.
+export SYNTH_SCRIPT = $(PROJECT_ROOT)/flow/synth.tcl

@@ -28,8 +28,8 @@ write_verilog -remove_cells [concat $fill_cells TAPCELL_ASAP7_75t_L] $final_dir/
 # Chain order
 # ----------------------------------------------------------------------------
 
-# From a net, through buffers and inverters only, to the scan inputs and
-# scan_out ports that it reaches. Each result is {pin inversions}.
+# From a net, through buffers, inverters and the scan-out gates' data input
+# only, to the scan inputs and scan_out ports that it reaches. Each result is {pin inversions}.
 proc scan_targets {net inversions} {
   set found {}
   foreach bterm [$net getBTerms] {
@@ -47,6 +47,8 @@ proc scan_targets {net inversions} {
       lappend found {*}[scan_targets [[$inst findITerm Y] getNet] $inversions]
     } elseif {[string match INV* $master]} {
       lappend found {*}[scan_targets [[$inst findITerm Y] getNet] [expr {$inversions + 1}]]
+    } elseif {[string match scan_out_gate_* [$inst getName]] && [[$iterm getMTerm] getName] eq "A"} {
+      lappend found {*}[scan_targets [[$inst findITerm Y] getNet] $inversions]
     }
   }
   return $found

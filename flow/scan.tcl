@@ -88,59 +88,6 @@ for {set strip 0} {$strip < $scan_chains} {incr strip} {
 }
 
 # ----------------------------------------------------------------------------
-# Chain ends
-# ----------------------------------------------------------------------------
-
-# A data flop without reset at the end of a chain leaves scan_out unknown
-# after reset in functional mode. Each chain therefore ends on a flop with a
-# synchronous reset ($_SDFF or $_SDFFE from Yosys): the one nearest its end
-# in chain order, or, where its strip has none, the nearest free one of
-# another chain, which moves over.
-set places [dict create]
-foreach flop $flops {
-  dict set places [lindex $flop 2] [lrange $flop 0 1]
-}
-set ends {}
-foreach chain [dict keys $chains] {
-  set members [dict get $chains $chain]
-  set last [lindex $members end]
-  set tail ""
-  for {set position [expr {[llength $members] - 1}]} {$position >= 0} {incr position -1} {
-    if {[string first {$_SDFF} [[lindex $members $position] getName]] >= 0} {
-      set tail [lindex $members $position]
-      break
-    }
-  }
-  if {$tail eq ""} {
-    lassign [dict get $places $last] last_x last_y
-    set best ""
-    dict for {other others} $chains {
-      foreach inst $others {
-        if {[string first {$_SDFF} [$inst getName]] < 0 || [lsearch -exact $ends $inst] >= 0} continue
-        lassign [dict get $places $inst] x y
-        set distance [expr {abs($x - $last_x) + abs($y - $last_y)}]
-        if {$best eq "" || $distance < [lindex $best 0]} {
-          set best [list $distance $inst $other]
-        }
-      }
-    }
-    if {$best eq ""} {
-      error "scan: no flop with a synchronous reset left for chain $chain"
-    }
-    lassign $best distance tail owner
-    dict set chains $owner [lsearch -all -inline -exact -not [dict get $chains $owner] $tail]
-    set members [dict get $chains $chain]
-  }
-  lappend ends $tail
-  set members [lsearch -all -inline -exact -not $members $tail]
-  dict set chains $chain [concat $members [list $tail]]
-  lassign [dict get $places $tail] x y
-  lassign [dict get $places $last] last_x last_y
-  puts [format "scan: chain %-2d ends on %s, %.1f um from the last flop" $chain [$tail getName] \
-    [expr {(abs($x - $last_x) + abs($y - $last_y)) / double($dbu)}]]
-}
-
-# ----------------------------------------------------------------------------
 # Stitching
 # ----------------------------------------------------------------------------
 
@@ -149,6 +96,13 @@ foreach chain [dict keys $chains] {
 # cross clock domains without a lockup latch. Hold on each hop is repaired
 # after the clock tree.
 set buffer_master [$db findMaster $scan_buffer]
+set scan_out_gate_master [$db findMaster $scan_out_gate]
+# The scan-out gates take scan_en where the scan flops do, behind its port
+# buffer.
+set scan_enable_loads [[[lindex [dict get $chains 0] 0] findITerm SE] getNet]
+if {$scan_enable_loads eq "NULL" || [llength [$scan_enable_loads getBTerms]]} {
+  error "scan: the scan flops' SE pins are not behind the scan_en port buffer"
+}
 set report [open $build_dir/reports/scan_stitch.txt w]
 puts $report [format "%-6s %6s %9s %8s" chain flops wire_um domains]
 
@@ -180,10 +134,13 @@ dict for {chain members} $chains {
     set last_clock $clock
   }
 
-  # scan_out is tied low in the RTL and already has a port buffer, whose
-  # input moves from the tie cell to the last flop.
+  # scan_out is tied low in the RTL and already has a port buffer. It is
+  # replaced by the scan-out gate, an AND of the last flop with scan_en, so
+  # that scan_out is low outside shift and known after reset in functional
+  # and MBIST modes, where the last flop may hold data without a reset.
   set port_buffer ""
-  foreach iterm [[[$block findBTerm "scan_out\[$chain\]"] getNet] getITerms] {
+  set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  foreach iterm [$port_net getITerms] {
     if {[$iterm isOutputSignal]} {
       set port_buffer [$iterm getInst]
     }
@@ -191,9 +148,23 @@ dict for {chain members} $chains {
   if {$port_buffer eq "" || ![string match BUF* [[$port_buffer getMaster] getName]]} {
     error "scan: scan_out\[$chain\] has no port buffer"
   }
-  set buffer_input [$port_buffer findITerm A]
-  $buffer_input disconnect
-  $buffer_input connect $previous
+  set buffer_output [[$port_buffer findITerm Y] getNet]
+  lassign [$port_buffer getLocation] gate_x gate_y
+  foreach iterm [$port_buffer getITerms] {
+    set net [$iterm getNet]
+    $iterm disconnect
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [llength [$net getITerms]] == 0 \
+          && [llength [$net getBTerms]] == 0} {
+      odb::dbNet_destroy $net
+    }
+  }
+  odb::dbInst_destroy $port_buffer
+  set gate [odb::dbInst_create $block $scan_out_gate_master "scan_out_gate_$chain"]
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect $scan_enable_loads
+  [$gate findITerm Y] connect $buffer_output
+  $gate setLocation $gate_x $gate_y
+  $gate setPlacementStatus PLACED
 
   # scan_in gets a port buffer of its own beside the pin.
   set buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$chain"]

@@ -42,6 +42,7 @@ set scan_flop_pattern  SDFH*
 set scan_chains        16
 set scan_chain_limit   800
 set scan_buffer        BUFx2_ASAP7_75t_L
+set scan_out_gate      AND2x2_ASAP7_75t_L
 
 # ----------------------------------------------------------------------------
 # Clock tree
