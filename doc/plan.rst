@@ -280,7 +280,9 @@ A request clears lookup enable and closes the key link. The run is pending
 until any update has finished and the pipeline holds no key, and then runs
 March C- on all 13 + N macros in parallel at core clock. Every macro input
 (address, chip enable, write enable and write data) passes through one collar
-gate, which selects the test value while MBIST runs. Read data goes straight
+gate, which selects the test value while MBIST runs. The gate is one AND-OR
+cell, mapped ahead of the logic optimizer so that no other logic is folded
+into it. Read data goes straight
 to the functional word registers, and the MBIST comparators read those
 registers, so no test logic follows the read data.
 
@@ -623,6 +625,9 @@ Scan flop                SDFH, which has only an inverted output, so every
 Stitching                By location, after global placement
 Shift                    ``clk`` at 10 ns, ``scan_en`` 1, every clock gate
                          open
+Scan outputs             Each ``scan_out`` is an AND of its chain's last flop
+                         with ``scan_en``, so it is low in functional and
+                         MBIST operation and known after reset
 ======================== ====================================================
 
 MBIST adds one collar gate to each macro input and nothing after read data

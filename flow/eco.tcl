@@ -45,12 +45,13 @@ proc slower_master {master} {
   return [[ord::get_db] findMaster $stem$next]
 }
 
-# Drivers that the slew session moved to a faster flavour stay as they are.
+# Cells that the slow-corner sessions moved to a faster flavour stay as they
+# are.
 set slew_drivers [dict create]
 if {[file exists $swaps]} {
   set in [open $swaps]
   foreach line [split [read $in] \n] {
-    if {[lindex $line 2] eq "slew"} {
+    if {[lindex $line 2] eq "fast"} {
       dict set slew_drivers [lindex $line 0] 1
     }
   }

@@ -3,8 +3,8 @@
 # Threshold swaps of the ECO, applied to the loaded database
 # ----------------------------------------------------------------------------
 
-# Each line is 'instance master', with 'slew' after it where the swap mends a
-# slew miss; the hold sessions leave those cells as they are.
+# Each line is 'instance master', with 'fast' after it where the swap mends a
+# slew or setup miss; the hold sessions leave those cells as they are.
 
 if {[file exists $swaps]} {
   set in [open $swaps]

@@ -134,13 +134,13 @@ dict for {chain members} $chains {
     set last_clock $clock
   }
 
-  # scan_out is tied low in the RTL and already has a port buffer. It is
-  # replaced by the scan-out gate, an AND of the last flop with scan_en, so
-  # that scan_out is low outside shift and known after reset in functional
-  # and MBIST modes, where the last flop may hold data without a reset.
+  # scan_out is tied low in the RTL and already has a port buffer, whose
+  # input moves from the tie cell to the scan-out gate: an AND of the last
+  # flop with scan_en, beside the buffer, so that scan_out is low outside
+  # shift and known after reset in functional and MBIST modes, where the
+  # last flop may hold data without a reset.
   set port_buffer ""
-  set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
-  foreach iterm [$port_net getITerms] {
+  foreach iterm [[[$block findBTerm "scan_out\[$chain\]"] getNet] getITerms] {
     if {[$iterm isOutputSignal]} {
       set port_buffer [$iterm getInst]
     }
@@ -148,21 +148,15 @@ dict for {chain members} $chains {
   if {$port_buffer eq "" || ![string match BUF* [[$port_buffer getMaster] getName]]} {
     error "scan: scan_out\[$chain\] has no port buffer"
   }
-  set buffer_output [[$port_buffer findITerm Y] getNet]
-  lassign [$port_buffer getLocation] gate_x gate_y
-  foreach iterm [$port_buffer getITerms] {
-    set net [$iterm getNet]
-    $iterm disconnect
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [llength [$net getITerms]] == 0 \
-          && [llength [$net getBTerms]] == 0} {
-      odb::dbNet_destroy $net
-    }
-  }
-  odb::dbInst_destroy $port_buffer
   set gate [odb::dbInst_create $block $scan_out_gate_master "scan_out_gate_$chain"]
+  set gated [odb::dbNet_create $block "scan_out_gated_$chain"]
   [$gate findITerm A] connect $previous
   [$gate findITerm B] connect $scan_enable_loads
-  [$gate findITerm Y] connect $buffer_output
+  [$gate findITerm Y] connect $gated
+  set buffer_input [$port_buffer findITerm A]
+  $buffer_input disconnect
+  $buffer_input connect $gated
+  lassign [$port_buffer getLocation] gate_x gate_y
   $gate setLocation $gate_x $gate_y
   $gate setPlacementStatus PLACED
 

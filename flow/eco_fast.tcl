@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
-# eco_slew.tcl
-# Slew touch-up on the routed database by threshold swap
+# eco_fast.tcl
+# Slew and setup touch-up on the routed database by threshold swap
 # ----------------------------------------------------------------------------
 
 # Routed wires can leave a few pins a little over the slow corner's slew
@@ -8,15 +8,21 @@
 # in the clean run of the run 06 commit). The driver of each such net moves
 # to the next faster threshold flavour of the same cell, which has the same
 # footprint and pins, so no wire changes. The session reads the slow corner
-# and the functional constraints, whose slew limits are the Liberty limits
-# that every mode shares. Like the hold sessions of flow/eco.tcl, it only
-# writes the swaps, and it writes first, so that the hold sessions leave
-# these drivers as they are.
+# and its mode's constraints; the slew limits are the Liberty limits
+# that every mode shares.
+#
+# The same session then takes the last setup misses of its mode at SS (in
+# one clean run, ctl_rst_n to axi_rvalid missed by 53.7 ps, the input
+# delayed by the hold buffers that its register paths need): on each missing
+# path, the cell with the longest delay that has a faster flavour moves to
+# it. Like the hold sessions of flow/eco.tcl, it only writes the swaps, and
+# it writes first, so that the hold sessions leave these cells as they are.
 source flow/settings.tcl
 set kit_corners [lindex $repair_corners 0]
 source flow/kit.tcl
 source flow/stage.tcl
 
+set mode $::env(MODE)
 set swaps $build_dir/eco_swaps.txt
 read_db $build_dir/5_2_route.odb
 set block [ord::get_db_block]
@@ -24,11 +30,11 @@ source flow/eco_swaps.tcl
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/eco_slew.spef
-read_spef $build_dir/eco_slew.spef
+write_spef $build_dir/eco_fast_$mode.spef
+read_spef $build_dir/eco_fast_$mode.spef
 
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc constraints/$mode.sdc
 
 proc faster_master {master} {
   if {![regexp {^(.*_ASAP7_75t_)(L|R|SL)$} [$master getName] -> stem flavour]} {
@@ -82,7 +88,7 @@ for {set round 0} {$round < 3} {incr round} {
     puts [format "eco: %s %s to %s for %s" [$inst getName] [[$inst getMaster] getName] [$master getName] $name]
     $inst swapMaster $master
     set out [open $swaps a]
-    puts $out [list [$inst getName] [$master getName] slew]
+    puts $out [list [$inst getName] [$master getName] fast]
     close $out
     incr swapped
     incr changed
@@ -90,6 +96,50 @@ for {set round 0} {$round < 3} {incr round} {
   if {!$changed} break
 }
 
+# Setup target in ps
+set setup_target 2.0
+
+set sped 0
+for {set round 0} {$round < 8} {incr round} {
+  set moved [dict create]
+  set paths [find_timing_paths -path_delay max -group_path_count 20 -slack_max $setup_target]
+  puts "eco: setup round $round, [llength $paths] paths under $setup_target ps"
+  if {![llength $paths]} break
+  set changed 0
+  foreach path $paths {
+    set best ""
+    set longest 0
+    set previous ""
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      if {[get_property $pin direction] eq "output" && $previous ne ""} {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        set master [faster_master [$inst getMaster]]
+        set delay [expr {$arrival - $previous}]
+        if {![[$inst getMaster] isSequential] && $master ne "" && $master ne "NULL"
+            && ![dict exists $moved [$inst getName]] && $delay > $longest} {
+          set best [list $inst $master]
+          set longest $delay
+        }
+      }
+      set previous $arrival
+    }
+    if {$best eq ""} continue
+    lassign $best inst master
+    dict set moved [$inst getName] 1
+    puts [format "eco: %s %s to %s, %.1f ps on a setup path" [$inst getName] [[$inst getMaster] getName] \
+      [$master getName] $longest]
+    $inst swapMaster $master
+    set out [open $swaps a]
+    puts $out [list [$inst getName] [$master getName] fast]
+    close $out
+    incr sped
+    incr changed
+  }
+  if {!$changed} break
+}
+
 set left [llength [slew_violators]]
-report_stage_timing eco_slew_SS
-puts "eco: $swapped drivers moved to a faster threshold, $left pins over the slew limit"
+report_stage_timing eco_fast_${mode}_SS
+puts "eco: $swapped drivers moved to a faster threshold for slew, $sped cells for setup, $left pins over the slew limit in $mode"
