@@ -155,9 +155,10 @@ route: cts
 	  $(FLOW_BUILD)/5_1_grt.odb,$(NUM_CORES),STAGE=grt INPUT=5_1_grt_slow.odb OUTPUT=5_1_grt.odb $(OPENROAD) flow/hold.tcl)
 	$(call stage,route,$(FLOW_BUILD)/5_1_grt.odb flow/route.tcl $(STAGE_COMMON), \
 	  $(FLOW_BUILD)/5_2_route.odb,$(NUM_CORES),$(OPENROAD) flow/route.tcl)
-	$(call stage,eco,$(FLOW_BUILD)/5_2_route.odb flow/eco.tcl flow/eco_swaps.tcl flow/eco_apply.tcl $(STAGE_COMMON), \
-	  $(FLOW_BUILD)/5_3_eco.odb,, \
+	$(call stage,eco,$(FLOW_BUILD)/5_2_route.odb flow/eco_slew.tcl flow/eco.tcl flow/eco_swaps.tcl flow/eco_apply.tcl \
+	  $(STAGE_COMMON),$(FLOW_BUILD)/5_3_eco.odb,, \
 	  rm -f $(FLOW_BUILD)/eco_swaps.txt && \
+	  $(OPENROAD) flow/eco_slew.tcl && \
 	  for mode in func mbist shift; do MODE=$$mode $(OPENROAD) flow/eco.tcl || exit 1; done && \
 	  $(OPENROAD) flow/eco_apply.tcl)
 

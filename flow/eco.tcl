@@ -45,6 +45,18 @@ proc slower_master {master} {
   return [[ord::get_db] findMaster $stem$next]
 }
 
+# Drivers that the slew session moved to a faster flavour stay as they are.
+set slew_drivers [dict create]
+if {[file exists $swaps]} {
+  set in [open $swaps]
+  foreach line [split [read $in] \n] {
+    if {[lindex $line 2] eq "slew"} {
+      dict set slew_drivers [lindex $line 0] 1
+    }
+  }
+  close $in
+}
+
 set swapped 0
 for {set round 0} {$round < 10} {incr round} {
   set paths [find_timing_paths -path_delay min -group_path_count 50 -slack_max $hold_target]
@@ -56,7 +68,7 @@ for {set round 0} {$round < 10} {incr round} {
       set pin [get_property $point pin]
       if {[get_property $pin direction] ne "output"} continue
       set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-      if {[[$inst getMaster] isSequential]} continue
+      if {[[$inst getMaster] isSequential] || [dict exists $slew_drivers [$inst getName]]} continue
       set master [slower_master [$inst getMaster]]
       if {$master eq "" || $master eq "NULL"} continue
       puts [format "eco: %s %s to %s" [$inst getName] [[$inst getMaster] getName] [$master getName]]
