@@ -25,4 +25,6 @@ Run Stage reached                  Setup WNS    Setup TNS Hold WNS  Overflow  DR
                                                           (shift)
 06  GDS and ECO, SIGNOFF PASS     +23.3 ps     0         +2.6 ps   0         0         54,365     55.1%     06_gate_enables_eco
                                                           (FF)
+07  Clean checkout to GDS, slew   +17.3 ps     0         +3.3 ps   0         0         54,265     55.1%     07_clean_checkout
+    ECO, SIGNOFF PASS                                     (FF)
 === ============================== ============ ========= ========= ========= ========= ========== ========= ================

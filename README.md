@@ -15,55 +15,55 @@ stages after it.
 ## Targets and measured results
 
 The table gives each target of the requirements against the newest figure,
-with the run that made it. Every figure comes from run 06 in `runs/`, whose
-layout was built from commits `4833dce` (clock tree to GDS) and `b471d63`
-(ECO stage), and read by a whole `signoff run` on commit `b471d63`, which
-ended in SIGNOFF PASS. Own-check figures come from `make checks` on the same
-layout.
+with the run that made it. Every figure comes from run 07 in `runs/`: one
+`make signoff NUM_CORES=8` from a clean checkout of commit `c3b565b`, which
+reached GDS, and the same command again on commit `9c66960`, which added the
+slew ECO and reran the stages after routing. Its whole `signoff run` ended
+in SIGNOFF PASS, and its own checks are the figures of `checks/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 1 key per cycle, 595 Mpps or more | 1.000 keys per cycle, 1,060 Mpps | run 06, `signoff` bench, test=workload |
-| Latency, key accepted to result | 18 + 2N = 38 cycles at N = 10 | 36 cycles | run 06, `signoff` bench |
-| MBIST, whole run at core clock | 6,000 cycles | 2,564 cycles | run 06, `signoff` bench |
-| Testbench on RTL | every run passes | 14 of 14 items, 11 runs | run 06, `signoff` bench |
-| Testbench on the synthesized and routed netlists | every run, random and all-ones starts | 22 of 22 items | run 06, `signoff` gatesim |
-| Line and branch coverage | 90% | 99.4% lines, 99.3% branches | run 06, `signoff` coverage |
-| Mutants caught | the check's bars | 90% of all, 95% in control, 4 survivors argued in the case README | run 06, `signoff` mutants |
-| Equivalence, RTL against netlists | pass | pass (scan_en at 0) | run 06, `signoff` equiv, rtl |
-| Setup, every mode, SS | 0 ps | +23.3 ps (func and mbist), +4,556.7 ps (shift) | run 06, `signoff` slack |
-| Hold, every mode and corner | 0 ps | +2.6 ps (func, mbist and shift at FF) | run 06, `signoff` slack |
-| Slew, capacitance, fanout | Liberty's and the SDC's | pass | run 06, `signoff` electrical |
-| Clock tree | built, port skew 47 ps, clock-pin slew 60 ps at TT | port skew 31.6 ps, slew 28.9 ps | run 06, `signoff` clocks |
-| Skew, flops and macro clock pins | 80 ps | 63.1 ps SS, 44.5 ps FF | run 06, `checks/skew.tcl` |
-| Routing | no overflow, no violation | overflow 0, 0 violations, 628,667 um | run 06, `signoff` routing |
-| Static IR drop per rail | 3% | 1.83% (12.8 mV), fed under assumed 16 um bump pads at 50 um a rail | run 06, `signoff` ir |
-| DRC | no rule beyond a stock block's | 0 markers beyond the stock rules, 177 of 882 windows | run 06, `signoff` drc |
-| LVS | every pin on its net | passes | run 06, `signoff` lvs |
-| Power at the workload | recorded | 191.4 mW, 144.6 mW of it in macros | run 06, `signoff` power |
-| SLVT share of cells | 32% | 8.8% | run 06, `checks/vt_share.tcl` |
-| Idle cell power against full load | 15% | 5.9% (1.43 against 24.09 mW) | run 06, `checks/idle_power.tcl` |
-| Scan chains | 16 of at most 800 flops | 16 of 704 to 710, every chain shifts | run 06, `checks/scan_chains.py`, `checks/scan_shift.py` |
-| Test logic on macro pins | one gate on inputs, none after read data | 3 of 3,590 inputs with 2 gates (miss) | run 06, `checks/macro_pins.py` |
-| Control outputs known after reset | no X | scan_out unknown (miss), the other 11 known | run 06, `checks/xprop.sh` |
-| Size, structure, crossings | pass | pass (41,686 logic cells of 100,000 planned) | run 06, `signoff` |
+| Throughput | 1 key per cycle, 595 Mpps or more | 1.000 keys per cycle, 1,060 Mpps | run 07, `signoff` bench, test=workload |
+| Latency, key accepted to result | 18 + 2N = 38 cycles at N = 10 | 36 cycles | run 07, `signoff` bench |
+| MBIST, whole run at core clock | 6,000 cycles | 2,564 cycles | run 07, `signoff` bench |
+| Testbench on RTL | every run passes | 14 of 14 items, 11 runs | run 07, `signoff` bench |
+| Testbench on the synthesized and routed netlists | every run, random and all-ones starts | 22 of 22 items | run 07, `signoff` gatesim |
+| Line and branch coverage | 90% | 99.4% lines, 99.3% branches | run 07, `signoff` coverage |
+| Mutants caught | the check's bars | 90% of all, 95% in control, 4 survivors argued in the case README | run 07, `signoff` mutants |
+| Equivalence, RTL against netlists | pass | pass (scan_en at 0) | run 07, `signoff` equiv, rtl |
+| Setup, every mode, SS | 0 ps | +17.3 ps (func and mbist), +4,573.8 ps (shift) | run 07, `signoff` slack |
+| Hold, every mode and corner | 0 ps | +3.3 ps (func, mbist and shift at FF) | run 07, `signoff` slack |
+| Slew, capacitance, fanout | Liberty's and the SDC's | pass | run 07, `signoff` electrical |
+| Clock tree | built, port skew 47 ps, clock-pin slew 60 ps at TT | port skew 27.6 ps, slew 28.2 ps | run 07, `signoff` clocks |
+| Skew, flops and macro clock pins | 80 ps | 60.1 ps SS, 48.7 ps FF | run 07, `checks/skew.tcl` |
+| Routing | no overflow, no violation | overflow 0, 0 violations, 629,686 um | run 07, `signoff` routing |
+| Static IR drop per rail | 3% | 1.83% (12.8 mV), fed under assumed 16 um bump pads at 50 um a rail | run 07, `signoff` ir |
+| DRC | no rule beyond a stock block's | 0 markers beyond the stock rules, 177 of 882 windows | run 07, `signoff` drc |
+| LVS | every pin on its net | passes | run 07, `signoff` lvs |
+| Power at the workload | recorded | 191.3 mW, 144.6 mW of it in macros | run 07, `signoff` power |
+| SLVT share of cells | 32% | 8.8% | run 07, `checks/vt_share.tcl` |
+| Idle cell power against full load | 15% | 6.0% (1.45 against 24.09 mW) | run 07, `checks/idle_power.tcl` |
+| Scan chains | 16 of at most 800 flops | 16 of at most 710, every chain shifts | run 07, `checks/scan_chains.py`, `checks/scan_shift.py` |
+| Test logic on macro pins | one gate on inputs, none after read data | 3 of 3,590 inputs with 2 gates (miss) | run 07, `checks/macro_pins.py` |
+| Control outputs known after reset | no X | scan_out unknown (miss), the other 11 known | run 07, `checks/xprop.sh` |
+| Size, structure, crossings | pass | pass (41,686 logic cells of 100,000 planned) | run 07, `signoff` |
 
 ## Status
 
-The sign-off command passes: run 06 ended in SIGNOFF PASS, with 28 checks
-passed and frozen, antenna, rebuilt, levels, faults and record not
-applicable. Closed: the specification (`doc/plan.rst`, `doc/interface.rst`),
-the review table (`doc/design_review.rst`), the reference model with its
-case sets, the RTL of every unit at full size with `RULE_STAGES` = 10, the
-testbench with coverage and mutants in CI, the constraints of the three
-modes, and the flow from RTL to GDS with its ECO stage.
+The sign-off command passes: run 07 ended in SIGNOFF PASS, with 27 checks
+passed and lock, frozen, antenna, rebuilt, levels, faults and record not
+applicable (the clone had no lock file beside it, as in CI). Run 07 is one
+`make signoff` from a clean checkout to GDS, sign-off and the own checks.
+Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review
+table (`doc/design_review.rst`), the reference model with its case sets,
+the RTL of every unit at full size with `RULE_STAGES` = 10, the testbench
+with coverage and mutants in CI, the constraints of the three modes, and
+the flow from RTL to GDS with its ECO stage.
 
 Open, from the project's own checks: the collar gate is folded into the
 address logic on 3 of 3,590 SRAM inputs, and scan_out is unknown after
 reset because some chains end on flops whose synchronous clear is not the
-core reset. Both stand with their figures in `signoff/pending`. The layout
-of run 06 was built stage by stage in one build folder, not by one
-`make signoff` from a fresh clone.
+core reset. Both stand with their figures in `signoff/pending`.
 
 RTL freeze is declared at commit `f64d6c6` (2026-12-20), the RTL of runs 05
 and 06, with the outline that 52% starting utilization gave: die 410.40 x
