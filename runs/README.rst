@@ -27,4 +27,6 @@ Run Stage reached                  Setup WNS    Setup TNS Hold WNS  Overflow  DR
                                                           (FF)
 07  Clean checkout to GDS, slew   +17.3 ps     0         +3.3 ps   0         0         54,265     55.1%     07_clean_checkout
     ECO, SIGNOFF PASS                                     (FF)
+08  GDS, sign-off run stopped in   -53.7 ps     -183.3 ps met       0         --        56,862     55.3%     08_collar_gates_scan_out
+    DRC and mutants                (output)     (output)
 === ============================== ============ ========= ========= ========= ========= ========== ========= ================
