@@ -17,7 +17,7 @@ source flow/stage.tcl
 
 set mode $::env(MODE)
 set swaps $build_dir/eco_swaps.txt
-read_db $build_dir/5_2_route.odb
+read_db $build_dir/5_2_split.odb
 set block [ord::get_db_block]
 source flow/eco_swaps.tcl
 
@@ -58,12 +58,33 @@ if {[file exists $swaps]} {
   close $in
 }
 
+# A hold path with no cell between two registers (a scan link from one clock
+# branch to another, -4.0 ps at FF in run 09) can only take the launching
+# register's slower flavour. That adds to its clock-to-output at SS too
+# (35.3 ps from L to R on that register, reading the sign-off netlist), so
+# the register moves only where its worst setup slack at SS, over every mode
+# as the slow-corner sessions wrote it, is at least this margin, in ps.
+set launch_margin 60.0
+set setup_slack [dict create]
+foreach other {func mbist shift} {
+  set in [open $build_dir/eco_setup_$other.txt]
+  foreach line [split [read $in] \n] {
+    if {[llength $line] != 2} continue
+    lassign $line name slack
+    if {![dict exists $setup_slack $name] || $slack < [dict get $setup_slack $name]} {
+      dict set setup_slack $name $slack
+    }
+  }
+  close $in
+}
+
 set swapped 0
 for {set round 0} {$round < 10} {incr round} {
   set paths [find_timing_paths -path_delay min -group_path_count 50 -slack_max $hold_target]
   if {![llength $paths]} break
   set changed 0
   foreach path $paths {
+    set done 0
     # Cells between the launch and the endpoint, nearest the endpoint first
     foreach point [lreverse [get_property $path points]] {
       set pin [get_property $point pin]
@@ -79,8 +100,29 @@ for {set round 0} {$round < 10} {incr round} {
       close $out
       incr swapped
       incr changed
+      set done 1
       break
     }
+    if {$done} continue
+    set first [get_property [lindex [get_property $path points] 0] pin]
+    if {[$first is_top_level_port]} continue
+    set launch [sta::sta_to_db_inst [get_cells -of_objects $first]]
+    if {![[$launch getMaster] isSequential] || ![dict exists $setup_slack [$launch getName]]} continue
+    set master [slower_master [$launch getMaster]]
+    set slack [dict get $setup_slack [$launch getName]]
+    if {$master eq "" || $master eq "NULL" || $slack < $launch_margin} {
+      puts [format "eco: %s left as it is, %.1f ps of setup slack at SS" [$launch getName] $slack]
+      continue
+    }
+    puts [format "eco: %s %s to %s, launching register with %.1f ps of setup slack at SS" \
+      [$launch getName] [[$launch getMaster] getName] [$master getName] $slack]
+    $launch swapMaster $master
+    dict set setup_slack [$launch getName] [expr {$slack - $launch_margin}]
+    set out [open $swaps a]
+    puts $out [list [$launch getName] [$master getName]]
+    close $out
+    incr swapped
+    incr changed
   }
   if {!$changed} break
 }

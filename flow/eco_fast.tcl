@@ -21,10 +21,11 @@ source flow/settings.tcl
 set kit_corners [lindex $repair_corners 0]
 source flow/kit.tcl
 source flow/stage.tcl
+source flow/eco_lib.tcl
 
 set mode $::env(MODE)
 set swaps $build_dir/eco_swaps.txt
-read_db $build_dir/5_2_route.odb
+read_db $build_dir/5_2_split.odb
 set block [ord::get_db_block]
 source flow/eco_swaps.tcl
 
@@ -47,18 +48,6 @@ proc faster_master {master} {
   return [[ord::get_db] findMaster $stem$next]
 }
 
-# Pins over their slew limit, read from the checker's own report.
-proc slew_violators {} {
-  with_output_to_variable text { report_check_types -max_slew -violators }
-  set pins {}
-  foreach line [split $text \n] {
-    if {[regexp {^\s*(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
-      lappend pins $pin
-    }
-  }
-  return [lsort -unique $pins]
-}
-
 set swapped 0
 for {set round 0} {$round < 3} {incr round} {
   set pins [slew_violators]
@@ -67,17 +56,11 @@ for {set round 0} {$round < 3} {incr round} {
   set changed 0
   set moved [dict create]
   foreach name $pins {
-    set pin [get_pins $name]
-    set net [get_nets -of_objects $pin]
-    set driver ""
-    foreach candidate [get_pins -of_objects $net -filter "direction == output"] {
-      set driver $candidate
-    }
-    if {$driver eq ""} {
+    set inst [net_driver $name]
+    if {$inst eq ""} {
       puts "eco: $name has no driving cell"
       continue
     }
-    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
     if {[dict exists $moved [$inst getName]]} continue
     dict set moved [$inst getName] 1
     set master [faster_master [$inst getMaster]]
@@ -139,6 +122,25 @@ for {set round 0} {$round < 8} {incr round} {
   }
   if {!$changed} break
 }
+
+# Worst setup slack of each register at SS in this mode, in ps, for the hold
+# sessions: they may slow a launching register only where this leaves room.
+set out [open $build_dir/eco_setup_$mode.txt w]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isSequential]} continue
+  set worst ""
+  foreach pin [get_pins -quiet -of_objects [get_cells [$inst getName]]] {
+    set slack [get_property $pin slack_max]
+    if {$slack eq "" || $slack eq "INF" || abs($slack) > 1e6} continue
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  if {$worst ne ""} {
+    puts $out [list [$inst getName] [format %.1f $worst]]
+  }
+}
+close $out
 
 set left [llength [slew_violators]]
 report_stage_timing eco_fast_${mode}_SS
