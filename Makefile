@@ -155,11 +155,7 @@ route: cts
 	  $(FLOW_BUILD)/5_1_grt.odb,$(NUM_CORES),STAGE=grt INPUT=5_1_grt_slow.odb OUTPUT=5_1_grt.odb $(OPENROAD) flow/hold.tcl)
 	$(call stage,route,$(FLOW_BUILD)/5_1_grt.odb flow/route.tcl $(STAGE_COMMON), \
 	  $(FLOW_BUILD)/5_2_route.odb,$(NUM_CORES),$(OPENROAD) flow/route.tcl)
-	$(call stage,eco_split,$(FLOW_BUILD)/5_2_route.odb flow/eco_split.tcl flow/eco_lib.tcl $(STAGE_COMMON), \
-	  $(FLOW_BUILD)/5_2_split.odb,, \
-	  CORNER=FF INPUT=5_2_route.odb OUTPUT=5_2_split_fast.odb $(OPENROAD) flow/eco_split.tcl && \
-	  CORNER=SS INPUT=5_2_split_fast.odb OUTPUT=5_2_split.odb $(OPENROAD) flow/eco_split.tcl)
-	$(call stage,eco,$(FLOW_BUILD)/5_2_split.odb flow/eco_lib.tcl flow/eco_fast.tcl flow/eco.tcl flow/eco_swaps.tcl \
+	$(call stage,eco,$(FLOW_BUILD)/5_2_route.odb flow/eco_lib.tcl flow/eco_fast.tcl flow/eco.tcl flow/eco_swaps.tcl \
 	  flow/eco_apply.tcl $(STAGE_COMMON),$(FLOW_BUILD)/5_3_eco.odb,, \
 	  rm -f $(FLOW_BUILD)/eco_swaps.txt $(FLOW_BUILD)/eco_setup_*.txt && \
 	  for mode in func mbist shift; do MODE=$$mode $(OPENROAD) flow/eco_fast.tcl || exit 1; done && \

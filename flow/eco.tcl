@@ -17,7 +17,7 @@ source flow/stage.tcl
 
 set mode $::env(MODE)
 set swaps $build_dir/eco_swaps.txt
-read_db $build_dir/5_2_split.odb
+read_db $build_dir/5_2_route.odb
 set block [ord::get_db_block]
 source flow/eco_swaps.tcl
 

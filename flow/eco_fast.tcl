@@ -25,7 +25,7 @@ source flow/eco_lib.tcl
 
 set mode $::env(MODE)
 set swaps $build_dir/eco_swaps.txt
-read_db $build_dir/5_2_split.odb
+read_db $build_dir/5_2_route.odb
 set block [ord::get_db_block]
 source flow/eco_swaps.tcl
 

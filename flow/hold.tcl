@@ -43,8 +43,11 @@ if {$routed} {
 }
 # Liberty's slew limit is tighter at FF (320 ps) than at SS, so the design
 # rules are repaired here too (a register driving 89 loads read 329 ps
-# at FF in run 05).
-repair_design -slew_margin 10 -cap_margin 10
+# at FF in run 05). After global routing the margin is 20%: in run 09 a
+# BUFx10 with 93 loads read 334.6 ps at FF once routed and extracted, at
+# least 16% over the 288 ps that a 10% margin lets through here.
+set slew_margin [expr {$routed ? 20 : 10}]
+repair_design -slew_margin $slew_margin -cap_margin 10
 set kept [keep_gate_enables [concat $clock_root_gates $clock_leaf_gates]]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
 unset_dont_touch $kept
