@@ -29,4 +29,6 @@ Run Stage reached                  Setup WNS    Setup TNS Hold WNS  Overflow  DR
     ECO, SIGNOFF PASS                                     (FF)
 08  GDS, sign-off run stopped in   -53.7 ps     -183.3 ps met       0         --        56,862     55.3%     08_collar_gates_scan_out
     DRC and mutants                (output)     (output)
+09  Clean checkout to GDS, whole   +8.3 ps      0         -4.0 ps   0         0         57,088     55.3%     09_clean_checkout_collar_line
+    sign-off run, FF slew miss                            (FF)
 === ============================== ============ ========= ========= ========= ========= ========== ========= ================
