@@ -130,6 +130,9 @@ foreach inst [$block getInsts] {
   if {![[$inst getMaster] isSequential]} continue
   set worst ""
   foreach pin [get_pins -quiet -of_objects [get_cells [$inst getName]]] {
+    # The clock pin's own figure is no path's slack (-5,504 ps on every
+    # register in shift, whose worst path has +4,555 ps).
+    if {[get_property $pin is_register_clock]} continue
     set slack [get_property $pin slack_max]
     if {$slack eq "" || $slack eq "INF" || abs($slack) > 1e6} continue
     if {$worst eq "" || $slack < $worst} {
