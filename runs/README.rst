@@ -31,4 +31,6 @@ Run Stage reached                  Setup WNS    Setup TNS Hold WNS  Overflow  DR
     DRC and mutants                (output)     (output)
 09  Clean checkout to GDS, whole   +8.3 ps      0         -4.0 ps   0         0         57,088     55.3%     09_clean_checkout_collar_line
     sign-off run, FF slew miss                            (FF)
+10  GDS from run 09's clone after  +5.8 ps      0         +3.3 ps   0         0         57,091     55.3%     10_grt_slew_margin_launch_swap
+    the ECO changes, SIGNOFF PASS                         (FF)
 === ============================== ============ ========= ========= ========= ========= ========== ========= ================

@@ -8,18 +8,18 @@ orchid_pcl,bench_load_start_ns,37844.5
 orchid_pcl,bench_lookups,2000
 orchid_pcl,bench_mbist_cycles,2564
 orchid_pcl,bench_rule_stages,10
-orchid_pcl,cell_area_um2,8203.54
+orchid_pcl,cell_area_um2,8399.2
 orchid_pcl,core_area_um2,81573.4
 orchid_pcl,die_area_um2,84214.1
 orchid_pcl,excepted_endpoints,0
 orchid_pcl,exceptions,4
-orchid_pcl,hold_slack_ns,0.003269
+orchid_pcl,hold_slack_ns,0.003325
 orchid_pcl,latency_margin_cycles,2
 orchid_pcl,lookups_per_cycle,1
 orchid_pcl,period_ns,0.943
-orchid_pcl,power_mw,191.336
-orchid_pcl,setup_slack_ns,0.017292
-orchid_pcl,synth_cells,47477
+orchid_pcl,power_mw,191.443
+orchid_pcl,setup_slack_ns,0.005767
+orchid_pcl,synth_cells,49895
 orchid_pcl,throughput_mpps,1060.45
-orchid_pcl,timed_endpoints,79110
-orchid_pcl,wire_length_um,629686
+orchid_pcl,timed_endpoints,79078
+orchid_pcl,wire_length_um,644388

@@ -15,55 +15,68 @@ stages after it.
 ## Targets and measured results
 
 The table gives each target of the requirements against the newest figure,
-with the run that made it. Every figure comes from run 07 in `runs/`: one
-`make signoff NUM_CORES=8` from a clean checkout of commit `c3b565b`, which
-reached GDS, and the same command again on commit `9c66960`, which added the
-slew ECO and reran the stages after routing. Its whole `signoff run` ended
-in SIGNOFF PASS, and its own checks are the figures of `checks/`.
+with the run that made it. Every figure comes from run 10 in `runs/`, on
+commit `24777b3`. Run 09 was one `make signoff NUM_CORES=8` from a clean
+checkout of this line (commit `5e5f0cd`), which reached GDS and a whole
+`signoff run` in every mode and missed two items; run 10 is the same
+command in a copy of that clone after the changes its record gives, which
+reran the stages from the clock-tree hold session on. Its whole
+`signoff run` ended in SIGNOFF PASS, and its own checks are the figures of
+`checks/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 1 key per cycle, 595 Mpps or more | 1.000 keys per cycle, 1,060 Mpps | run 07, `signoff` bench, test=workload |
-| Latency, key accepted to result | 18 + 2N = 38 cycles at N = 10 | 36 cycles | run 07, `signoff` bench |
-| MBIST, whole run at core clock | 6,000 cycles | 2,564 cycles | run 07, `signoff` bench |
-| Testbench on RTL | every run passes | 14 of 14 items, 11 runs | run 07, `signoff` bench |
-| Testbench on the synthesized and routed netlists | every run, random and all-ones starts | 22 of 22 items | run 07, `signoff` gatesim |
-| Line and branch coverage | 90% | 99.4% lines, 99.3% branches | run 07, `signoff` coverage |
-| Mutants caught | the check's bars | 90% of all, 95% in control, 4 survivors argued in the case README | run 07, `signoff` mutants |
-| Equivalence, RTL against netlists | pass | pass (scan_en at 0) | run 07, `signoff` equiv, rtl |
-| Setup, every mode, SS | 0 ps | +17.3 ps (func and mbist), +4,573.8 ps (shift) | run 07, `signoff` slack |
-| Hold, every mode and corner | 0 ps | +3.3 ps (func, mbist and shift at FF) | run 07, `signoff` slack |
-| Slew, capacitance, fanout | Liberty's and the SDC's | pass | run 07, `signoff` electrical |
-| Clock tree | built, port skew 47 ps, clock-pin slew 60 ps at TT | port skew 27.6 ps, slew 28.2 ps | run 07, `signoff` clocks |
-| Skew, flops and macro clock pins | 80 ps | 60.1 ps SS, 48.7 ps FF | run 07, `checks/skew.tcl` |
-| Routing | no overflow, no violation | overflow 0, 0 violations, 629,686 um | run 07, `signoff` routing |
-| Static IR drop per rail | 3% | 1.83% (12.8 mV), fed under assumed 16 um bump pads at 50 um a rail | run 07, `signoff` ir |
-| DRC | no rule beyond a stock block's | 0 markers beyond the stock rules, 177 of 882 windows | run 07, `signoff` drc |
-| LVS | every pin on its net | passes | run 07, `signoff` lvs |
-| Power at the workload | recorded | 191.3 mW, 144.6 mW of it in macros | run 07, `signoff` power |
-| SLVT share of cells | 32% | 8.8% | run 07, `checks/vt_share.tcl` |
-| Idle cell power against full load | 15% | 6.0% (1.45 against 24.09 mW) | run 07, `checks/idle_power.tcl` |
-| Scan chains | 16 of at most 800 flops | 16 of at most 710, every chain shifts | run 07, `checks/scan_chains.py`, `checks/scan_shift.py` |
-| Test logic on macro pins | one gate on inputs, none after read data | 3 of 3,590 inputs with 2 gates (miss) | run 07, `checks/macro_pins.py` |
-| Control outputs known after reset | no X | scan_out unknown (miss), the other 11 known | run 07, `checks/xprop.sh` |
-| Size, structure, crossings | pass | pass (41,686 logic cells of 100,000 planned) | run 07, `signoff` |
+| Throughput | 1 key per cycle, 595 Mpps or more | 1.000 keys per cycle, 1,060 Mpps | run 10, `signoff` bench, test=workload |
+| Latency, key accepted to result | 18 + 2N = 38 cycles at N = 10 | 36 cycles | run 10, `signoff` bench |
+| MBIST, whole run at core clock | 6,000 cycles | 2,564 cycles | run 10, `signoff` bench |
+| Testbench on RTL | every run passes | 14 of 14 items, 11 runs | run 10, `signoff` bench |
+| Testbench on the synthesized and routed netlists | every run, random and all-ones starts | 22 of 22 items | run 10, `signoff` gatesim |
+| Line and branch coverage | 90% | 99.4% lines, 99.3% branches | run 10, `signoff` coverage |
+| Mutants caught | the check's bars | 90% of all, 95% in control, 4 survivors argued in the case README | run 10, `signoff` mutants |
+| Equivalence, RTL against netlists | pass | pass (scan_en at 0) | run 10, `signoff` equiv, rtl |
+| Setup, every mode, SS | 0 ps | +5.8 ps (func), +15.3 ps (mbist), +4,564.4 ps (shift) | run 10, `signoff` slack |
+| Hold, every mode and corner | 0 ps | +3.3 ps (func, mbist and shift at FF) | run 10, `signoff` slack |
+| Slew, capacitance, fanout | Liberty's and the SDC's | pass | run 10, `signoff` electrical |
+| Clock tree | built, port skew 47 ps, clock-pin slew 60 ps at TT | port skew 32.6 ps, slew 37.5 ps | run 10, `signoff` clocks |
+| Skew, flops and macro clock pins | 80 ps | 75.5 ps SS, 58.3 ps FF | run 10, `checks/skew.tcl` |
+| Routing | no overflow, no violation | overflow 0, 0 violations, 644,388 um | run 10, `signoff` routing |
+| Static IR drop per rail | 3% | 1.84% (12.9 mV), fed under assumed 16 um bump pads at 50 um a rail | run 10, `signoff` ir |
+| DRC | no rule beyond a stock block's | 0 markers beyond the stock rules, 177 of 882 windows | run 10, `signoff` drc |
+| LVS | every pin on its net | passes | run 10, `signoff` lvs |
+| Power at the workload | recorded | 191.4 mW, 144.7 mW of it in macros | run 10, `signoff` power |
+| SLVT share of cells | 32% | 8.7% | run 10, `checks/vt_share.tcl` |
+| Idle cell power against full load | 15% | 5.9% (1.43 against 24.11 mW) | run 10, `checks/idle_power.tcl` |
+| Scan chains | 16 of at most 800 flops | 16 of at most 709, every chain shifts | run 10, `checks/scan_chains.py`, `checks/scan_shift.py` |
+| Test logic on macro pins | one gate on inputs, none after read data | at most one gate on every input of the 23 macros, none after read data | run 10, `checks/macro_pins.py` |
+| Control outputs known after reset | no X | all 12 known, scan_out included | run 10, `checks/xprop.sh` |
+| Size, structure, crossings | pass | pass (45,016 logic cells of 100,000 planned) | run 10, `signoff` |
 
 ## Status
 
-The sign-off command passes: run 07 ended in SIGNOFF PASS, with 27 checks
-passed and lock, frozen, antenna, rebuilt, levels, faults and record not
-applicable (the clone had no lock file beside it, as in CI). Run 07 is one
-`make signoff` from a clean checkout to GDS, sign-off and the own checks.
-Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review
-table (`doc/design_review.rst`), the reference model with its case sets,
-the RTL of every unit at full size with `RULE_STAGES` = 10, the testbench
-with coverage and mutants in CI, the constraints of the three modes, and
-the flow from RTL to GDS with its ECO stage.
+The sign-off command passes: run 10 ended in SIGNOFF PASS, with 28
+checks passed, lock included (the run stood beside the locked limits), and
+frozen, antenna, rebuilt, levels, faults and record not applicable. Every
+own check of the project passes as well, so nothing stands in
+`signoff/pending`. Closed: the specification (`doc/plan.rst`,
+`doc/interface.rst`), the review table (`doc/design_review.rst`), the
+reference model with its case sets, the RTL of every unit at full size with
+`RULE_STAGES` = 10, the testbench with coverage and mutants in CI, the
+constraints of the three modes, and the flow from RTL to GDS with its ECO
+stage.
 
-Open, from the project's own checks: the collar gate is folded into the
-address logic on 3 of 3,590 SRAM inputs, and scan_out is unknown after
-reset because some chains end on flops whose synchronous clear is not the
-core reset. Both stand with their figures in `signoff/pending`.
+Open, and known weaknesses:
+
+- After the changes of run 10 the whole chain was not run again from an
+  empty folder; run 09 is the clean checkout of this line, and run 10
+  reran the stages from the clock-tree hold session on.
+- Skew over flops and macro clock pins is 75.5 ps at SS against the 80 ps
+  limit; the latest pin is a `collar_sel` register of rule stage 6.
+- Setup at SS is +5.8 ps in `func`, on the path from the MBIST element
+  register to the address of tree stage 0's forward SRAM, and the fast
+  corner's hold +3.3 ps: little margin for a change after routing.
+- A fanout split on the routed database was tried for the slew miss of
+  run 09 and taken out, because the detailed router rebuilt every net
+  (run 09's record). The ECO stage swaps thresholds only.
 
 RTL freeze is declared at commit `f64d6c6` (2026-12-20), the RTL of runs 05
 and 06, with the outline that 52% starting utilization gave: die 410.40 x
@@ -108,6 +121,6 @@ read_slang, Verilator, Icarus Verilog, KLayout and Python 3.
 | `tests/cases/` | Generated memory images and key vectors |
 | `constraints/` | SDC of each mode |
 | `flow/` | Flow settings and stage scripts |
-| `signoff/` | Sign-off configuration, locked limits and pending items |
+| `signoff/` | Sign-off configuration and locked limits; a `pending` list stands here while a miss is open |
 | `doc/` | Specification, interface datasheet, review table, integration notes |
 | `runs/` | Runs table and run records |
