@@ -77,6 +77,11 @@ Open, and known weaknesses:
 - A fanout split on the routed database was tried for the slew miss of
   run 09 and taken out, because the detailed router rebuilt every net
   (run 09's record). The ECO stage swaps thresholds only.
+- The ECO sessions repeat their set-up (database, swaps, extraction,
+  constraints) and the writing of a swap in `flow/eco_fast.tcl` and
+  `flow/eco.tcl`. They are to be shared through `flow/eco_lib.tcl` with the
+  next change to the flow; a change now would move the ECO stage away from
+  what run 10 ran.
 
 RTL freeze is declared at commit `f64d6c6` (2026-12-20), the RTL of runs 05
 and 06, with the outline that 52% starting utilization gave: die 410.40 x
