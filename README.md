@@ -84,7 +84,7 @@ Open, and known weaknesses:
   what run 10 ran.
 
 RTL freeze is declared at commit `f64d6c6` (2026-12-20), the RTL of runs 05
-and 06, with the outline that 52% starting utilization gave: die 410.40 x
+to 10, with the outline that 52% starting utilization gave: die 410.40 x
 205.20 um, core 406.08 x 200.88 um (`flow/outline.tcl`). Later RTL changes
 need a reason from a report, a review or a failing test, written in the
 commit.
