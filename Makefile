@@ -266,7 +266,9 @@ handoff-selftest: handoff
 # Everything from a clean checkout to GDS and the hand-off views, then the
 # sign-off command and the project's own checks. Every part runs, and any
 # failure fails the target. SIGNOFF_FLAGS=--record renews runs/signoff.csv
-# after a change that moves the main figures.
+# after a change that moves the main figures. SIGNOFF_FLAGS=--release judges
+# the release bars: nothing may be open, and the record check compares the
+# run with the committed runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
 signoff: place-check cts-report final-report handoff
