@@ -69,6 +69,14 @@ sized for it. The sign-off constraints drive the pin with a
 ``BUFx2_ASAP7_75t_R``, which moves the mean arrival at SS to 458.7 ps. The
 figures above leave that driver out.
 
+The block's hold margin is +3.3 ps at FF in every mode (run 11), timed on the
+block alone with the sign-off constraints. That is small against what a top
+can change at the pin: another edge rate at ``clk`` moves the root buffer's
+delay and the spread of the tree below it, and a top's own parasitic
+reading and derates differ from the block's. The top should time hold inside
+the block flat, from the routed netlist and its SPEF, at FF, before it
+accepts the block, rather than take the margin from the models.
+
 The control clock is made inside the block by a clock gate that stands beside
 the ``ctl_clk_en`` pin. The top drives ``ctl_clk_en`` from a register on
 ``clk``, high in every other core cycle in ``func`` and ``mbist``, with an
@@ -423,3 +431,4 @@ The hand-off does not yet include the following:
 - A timing model of ``mbist``, which runs at core clock with the ports of
   ``func``.
 - Clock-to-output delays for hold at SS (section 7.4).
+- A hold margin inside the block for flat timing at a top (section 2).

@@ -83,12 +83,12 @@ goals included) and not applicable: frozen (nothing frozen), antenna (the
 kit has none), rebuilt (no view was bound at that commit), levels (one flat
 level), faults (none listed) and record (the run renewed it). Every own
 check of the project passed as well, so nothing stands in
-`signoff/pending`. Closed: the specification (`doc/plan.rst`,
-`doc/interface.rst`), the review table (`doc/design_review.rst`), the
-reference model with its case sets, the RTL of every unit at full size with
-`RULE_STAGES` = 10, the testbench with coverage and mutants in CI, the
-constraints of the three modes, the flow from RTL to GDS with its ECO stage,
-and the hand-off views with the integration notes (`doc/integration.rst`).
+`signoff/pending`. Closed: the design specification, the interface
+datasheet, the design review table, the reference model with its case sets,
+the RTL of every unit at full size with `RULE_STAGES` = 10, the testbench
+with coverage and mutants in CI, the constraints of the three modes, the
+flow from RTL to GDS with its ECO stage, and the hand-off views with the
+integration notes.
 
 Open, and known weaknesses:
 
@@ -103,7 +103,7 @@ Open, and known weaknesses:
 - The ECO stage swaps thresholds only. A fanout split on the routed
   database made the detailed router report faults on every kept wire,
   because the same session had extracted parasitics first (run 11's
-  record, section 6). An ECO that adds cells must time and edit in
+  record, section 7). An ECO that adds cells must time and edit in
   separate sessions; none has been written since.
 - Two mutants survive the mutants check and are argued in the case README:
   the DIT clock gate's test enable at 1, whose only effect is clock power
