@@ -22,7 +22,9 @@ Every figure in these notes comes from run 11 of the runs table (commit
 ``b85d06a``), the run of record, whose routed database passed the sign-off
 command, unless a sentence names another run. Run 10 (commit ``24777b3``)
 built the same database, and the hand-off views built from the two are
-byte-equal.
+byte-equal. Run 12 (commit ``90c1104``), the release 1.0 run, built the same
+database and views again inside one ``make signoff``, and every figure that
+these notes take from run 11 came out equal in it.
 
 The signal pins lie on the four edges as given in the following table. Each
 is a 0.024 x 0.084 um shape at the edge, and the span is the range of the
@@ -235,9 +237,9 @@ File                             Contents                                       
 The LEF and the four Liberty models are also kept in ``views/`` of the
 repository. ``make views`` copies them there from the build, and every
 sign-off run proves that the committed views equal the ones just built. Each
-names its generator in its first lines. Two builds from run 10's database and
-one from run 11's gave byte-equal views. The GDS, netlist, SPEF and SDC are build results and are
-never committed.
+names its generator in its first lines. Two builds from run 10's database,
+one from run 11's and one in run 12 gave byte-equal views. The GDS, netlist,
+SPEF and SDC are build results and are never committed.
 
 ASAP7 ships one set of extraction rules, so the slow and fast SPEF hold the
 same extraction, and the corners differ by their cell libraries alone.

@@ -35,4 +35,6 @@ Run Stage reached                  Setup WNS    Setup TNS Hold WNS  Overflow  DR
     the ECO changes, SIGNOFF PASS                         (FF)
 11  Clean checkout to GDS, whole   +5.8 ps      0         +3.3 ps   0         0         57,091     55.3%     11_run_of_record
     sign-off run, SIGNOFF PASS                            (FF)
+12  Clean checkout to GDS, views,  +5.8 ps      0         +3.3 ps   0         0         57,091     55.3%     12_release_1_0
+    release bars, SIGNOFF PASS                            (FF)
 === ============================== ============ ========= ========= ========= ========= ========== ========= ================

@@ -15,41 +15,42 @@ stages after it.
 ## Targets and measured results
 
 The table gives each target of the requirements against the newest figure,
-with the run that made it. Every figure comes from run 11 in `runs/`, the
-run of record: one `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` from a
-fresh clone of commit `b85d06a` into an empty build folder. Its whole
-`signoff run` ended in SIGNOFF PASS, its own checks all passed, and
-`runs/signoff.csv` holds its figures, so the sign-off command's `record`
-check binds every later run to them.
+with the run that made it. Every figure comes from run 12 in `runs/`, the
+release 1.0 run: one `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release`
+from a fresh clone of commit `90c1104` into an empty build folder. It built
+the block and the hand-off views, its whole `signoff run --release` ended
+in SIGNOFF PASS with nothing open, and its own checks all passed. Each
+figure equals run 11's, the run of record whose `runs/signoff.csv` the
+sign-off command's `record` check binds every later run to.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 1 key per cycle, 595 Mpps or more | 1.000 keys per cycle, 1,060 Mpps | run 11, `signoff` bench, test=workload |
-| Latency, key accepted to result | 18 + 2N = 38 cycles at N = 10 | 36 cycles | run 11, `signoff` bench |
-| MBIST, whole run at core clock | 6,000 cycles | 2,564 cycles | run 11, `signoff` bench |
-| Testbench on RTL | every run passes | 14 of 14 items, 11 runs | run 11, `signoff` bench |
-| Testbench on the synthesized and routed netlists | every run, random and all-ones starts | 22 of 22 items | run 11, `signoff` gatesim |
-| Line and branch coverage | 90% | 99.4% lines, 99.3% branches | run 11, `signoff` coverage |
-| Mutants caught | the check's bars | 93.3% of all (28 of 30), 100% in control (20 of 20), 2 survivors argued in the case README | run 11, `signoff` mutants |
-| Equivalence, RTL against netlists | pass | pass (scan_en at 0) | run 11, `signoff` equiv, rtl |
-| Setup, every mode, SS | 0 ps | +5.8 ps (func), +9.3 ps (mbist), +4,564.4 ps (shift) | run 11, `signoff` slack |
-| Hold, every mode and corner | 0 ps | +3.3 ps (func, mbist and shift at FF) | run 11, `signoff` slack |
-| Slew, capacitance, fanout | Liberty's and the SDC's | pass | run 11, `signoff` electrical |
-| Clock tree | built, port skew 47 ps, clock-pin slew 60 ps at TT | port skew 32.6 ps, slew 37.5 ps | run 11, `signoff` clocks |
-| Skew, flops and macro clock pins | 80 ps | 75.5 ps SS, 58.3 ps FF | run 11, `checks/skew.tcl` |
-| Outline, fixed at RTL freeze | 410.40 x 205.20 um | 84,214.08 um2 | run 11, `signoff` goals |
-| Routing | no overflow, no violation | overflow 0, 0 violations, 644,388 um | run 11, `signoff` routing |
-| Static IR drop per rail | 3% | 1.84% (12.9 mV), fed under assumed 16 um bump pads at 50 um a rail | run 11, `signoff` ir |
-| DRC | no rule beyond a stock block's | 0 markers beyond the stock rules | run 11, `signoff` drc |
-| LVS | every pin on its net | passes | run 11, `signoff` lvs |
-| Power at the workload | recorded | 191.4 mW, 144.7 mW of it in macros | run 11, `signoff` power |
-| SLVT share of cells | 32% | 8.7% | run 11, `checks/vt_share.tcl` |
-| Idle cell power against full load | 15% | 5.9% (1.43 against 24.11 mW) | run 11, `checks/idle_power.tcl` |
-| Scan chains | 16 of at most 800 flops | 16 of at most 709, every chain shifts | run 11, `checks/scan_chains.py`, `checks/scan_shift.py` |
-| Test logic on macro pins | one gate on inputs, none after read data | at most one gate on every input of the 23 macros, none after read data | run 11, `checks/macro_pins.py` |
-| Control outputs known after reset | no X | all 12 known, scan_out included | run 11, `checks/xprop.sh` |
-| Size, structure, crossings | pass | pass (45,016 cells after synthesis, buffers and ties aside, against a ceiling of 100,000) | run 11, `signoff` |
-| Hand-off views | committed views equal the built ones | LEF and 4 Liberty models equal, boundary paths within 0.1 ps of the flat block | run 11's build, `make handoff`, `signoff --only rebuilt` |
+| Throughput | 1 key per cycle, 595 Mpps or more | 1.000 keys per cycle, 1,060 Mpps | run 12, `signoff` bench, test=workload |
+| Latency, key accepted to result | 18 + 2N = 38 cycles at N = 10 | 36 cycles | run 12, `signoff` bench |
+| MBIST, whole run at core clock | 6,000 cycles | 2,564 cycles | run 12, `signoff` bench |
+| Testbench on RTL | every run passes | 14 of 14 items, 11 runs | run 12, `signoff` bench |
+| Testbench on the synthesized and routed netlists | every run, random and all-ones starts | 22 of 22 items | run 12, `signoff` gatesim |
+| Line and branch coverage | 90% | 99.4% lines, 99.3% branches | run 12, `signoff` coverage |
+| Mutants caught | the check's bars | 93.3% of all (28 of 30), 100% in control (20 of 20), 2 survivors argued in the case README | run 12, `signoff` mutants |
+| Equivalence, RTL against netlists | pass | pass (scan_en at 0) | run 12, `signoff` equiv, rtl |
+| Setup, every mode, SS | 0 ps | +5.8 ps (func), +9.3 ps (mbist), +4,564.4 ps (shift) | run 12, `signoff` slack |
+| Hold, every mode and corner | 0 ps | +3.3 ps (func, mbist and shift at FF) | run 12, `signoff` slack |
+| Slew, capacitance, fanout | Liberty's and the SDC's | pass | run 12, `signoff` electrical |
+| Clock tree | built, port skew 47 ps, clock-pin slew 60 ps at TT | port skew 32.6 ps, slew 37.5 ps | run 12, `signoff` clocks |
+| Skew, flops and macro clock pins | 80 ps | 75.5 ps SS, 58.3 ps FF | run 12, `checks/skew.tcl` |
+| Outline, fixed at RTL freeze | 410.40 x 205.20 um | 84,214.08 um2 | run 12, `signoff` goals |
+| Routing | no overflow, no violation | overflow 0, 0 violations, 644,388 um | run 12, `signoff` routing |
+| Static IR drop per rail | 3% | 1.84% (12.9 mV), fed under assumed 16 um bump pads at 50 um a rail | run 12, `signoff` ir |
+| DRC | no rule beyond a stock block's | 0 markers beyond the stock rules, in the 177 of 882 windows that the check read | run 12, `signoff` drc |
+| LVS | every pin on its net | passes | run 12, `signoff` lvs |
+| Power at the workload | recorded | 191.4 mW, 144.7 mW of it in macros | run 12, `signoff` power |
+| SLVT share of cells | 32% | 8.7% | run 12, `checks/vt_share.tcl` |
+| Idle cell power against full load | 15% | 5.9% (1.43 against 24.11 mW) | run 12, `checks/idle_power.tcl` |
+| Scan chains | 16 of at most 800 flops | 16 of at most 709, every chain shifts | run 12, `checks/scan_chains.py`, `checks/scan_shift.py` |
+| Test logic on macro pins | one gate on inputs, none after read data | at most one gate on every input of the 23 macros, none after read data | run 12, `checks/macro_pins.py` |
+| Control outputs known after reset | no X | all 12 known, scan_out included | run 12, `checks/xprop.sh` |
+| Size, structure, crossings | pass | pass (45,016 cells after synthesis, buffers and ties aside, against a ceiling of 100,000) | run 12, `signoff` |
+| Hand-off views | committed views equal the built ones | LEF and 4 Liberty models equal, boundary paths within 0.1 ps of the flat block | run 12, `make handoff`, `signoff` rebuilt |
 
 ### Size
 
@@ -70,20 +71,45 @@ runs on the synthesized and on the routed netlist, from three random starts
 and from all ones. Two of them exercise MBIST: `mbist_fault` runs March C-
 over all 23 macros with a fault planted in turn in a tree, a rule and the
 DIT macro, and `mbist_traffic` starts it from the pin in mid-traffic and
-checks that keys over the cleared tables read only the DIT. In run 11 all
-22 items passed. The scan shift script (`checks/scan_shift.py`) shifts a
-pattern through each of the 16 chains of the routed netlist in Icarus, with
-the cells' own models, and every chain shifted in run 11.
+checks that keys over the cleared tables read only the DIT. All 22 items
+passed in runs 11 and 12. The scan shift script (`checks/scan_shift.py`)
+shifts a pattern through each of the 16 chains of the routed netlist in
+Icarus, with the cells' own models, and every chain shifted in runs 11 and
+12.
+
+## Release 1.0
+
+Version 1.0 of Orchid-PCL is commit `90c1104`, made by run 12 (record in
+`runs/`): one `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release` from a
+fresh clone of that commit, 3 h 18 min from an empty build folder to the
+last own check, with SIGNOFF PASS under the release bars and nothing open.
+To build it again, run the same command in a clean checkout of the commit.
+
+The deliverables are the files that `make handoff` writes into
+`build/handoff/` (integration notes, section 7.1), with their sizes and
+SHA-256 digests in run 12's record:
+
+- GDS of the routed block, with the SRAMs as empty references
+- the final scan-inserted netlist
+- SPEF for the slow and the fast corner
+- a stand-alone SDC for each of `func`, `mbist` and `shift`
+- the LEF abstract and Liberty models of `func` and `shift` at SS and FF,
+  also committed in `views/`
+- the chain order of the 16 scan chains
+- the integration notes, and the MBIST register map in the interface
+  datasheet, section 3
+
+GDS, netlist, SPEF and SDC are build results and are not committed.
 
 ## Status
 
-The block is signed off: run 11, one `make signoff` from a clean checkout
-of commit `b85d06a`, ended in SIGNOFF PASS with 28 checks passed (lock and
-goals included) and not applicable: frozen (nothing frozen), antenna (the
-kit has none), rebuilt (no view was bound at that commit), levels (one flat
-level), faults (none listed) and record (the run renewed it). Every own
-check of the project passed as well, so nothing stands in
-`signoff/pending`. Closed: the design specification, the interface
+The block is signed off and released as version 1.0: run 12, one
+`make signoff` with the release bars from a clean checkout of commit
+`90c1104`, ended in SIGNOFF PASS with 30 checks passed (lock, rebuilt,
+goals and record included) and not applicable: frozen (nothing frozen),
+antenna (the kit has none), levels (one flat level) and faults (none
+listed). Every own check of the project passed as well, so nothing stands
+in `signoff/pending`. Closed: the design specification, the interface
 datasheet, the design review table, the reference model with its case sets,
 the RTL of every unit at full size with `RULE_STAGES` = 10, the testbench
 with coverage and mutants in CI, the constraints of the three modes, the
@@ -92,14 +118,11 @@ integration notes.
 
 Open, and known weaknesses:
 
-- Release 1.0 is not made. The hand-off views were added after run 11's
-  commit: `make handoff` on run 11's build gave views equal to the
-  committed ones (the `rebuilt` check passed, 5 of 5), but no whole
-  `make signoff` with the views and `signoff run --release` has run yet.
 - Margins are thin: skew over flops and macro clock pins is 75.5 ps at SS
   against 80 ps (the latest pin is a `collar_sel` register of rule stage
   6), setup at SS is +5.8 ps in `func` (MBIST element register to the
-  address of tree stage 0's forward SRAM), and hold at FF +3.3 ps.
+  address of tree stage 0's forward SRAM), and hold at FF +3.3 ps. The
+  integration notes ask the top to time hold inside the block flat.
 - The ECO stage swaps thresholds only. A fanout split on the routed
   database made the detailed router report faults on every kept wire,
   because the same session had extracted parasitics first (run 11's
@@ -110,15 +133,19 @@ Open, and known weaknesses:
   in the DIT registers, and the stage-1 inverted cut's index bit 3.
 - The Liberty models give single-value checks at 20 ps of input
   transition, the latest delays at SS and the earliest at FF, and no
-  `mbist` model; the boundary comparison shares its figure definition
-  with the generator (integration notes, section 7). The LEF's pin access
-  has not been tried at a top.
+  `mbist` model and no `max_capacitance`; the boundary comparison shares
+  its figure definition with the generator (integration notes, section 7).
+  The LEF's pin access has not been tried at a top.
 - On the routed database, `drt::check_drc` reads 217 markers that the
   detailed router (0 violations) and the sign-off routing and DRC checks do
-  not report.
+  not report. All lie on lines 3.99 um apart, seven routing cells, which no
+  part of the floorplan follows (run 12's record, section 7); their cause
+  in the tool is not traced.
+- The sign-off DRC check reads 177 of the die's 882 windows, as it chooses
+  them; the others were not read in runs 11 and 12.
 
 RTL freeze is declared at commit `f64d6c6` (2026-12-20), the RTL of runs 05
-to 11, with the outline that 52% starting utilization gave: die 410.40 x
+to 12, with the outline that 52% starting utilization gave: die 410.40 x
 205.20 um, core 406.08 x 200.88 um (`flow/outline.tcl`), held by the
 specification's outline goal. Later RTL changes need a reason from a report,
 a review or a failing test, written in the commit.
@@ -149,7 +176,7 @@ read_slang, Verilator, Icarus Verilog, KLayout and Python 3.
 | `make handoff` | Hand-off views of the routed database in `build/handoff`, and the boundary paths of the flat block against its timing model |
 | `make views` | Copies the LEF and Liberty views of `build/handoff` into `views/` |
 | `make handoff-selftest` | The boundary comparison on two bad models, which it must fail |
-| `make signoff` | Everything from a clean checkout to GDS and the hand-off views, then `signoff run` and the own checks (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `make signoff` | Everything from a clean checkout to GDS and the hand-off views, then `signoff run` and the own checks (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`; `SIGNOFF_FLAGS=--release` judges the release bars) |
 
 `build/` holds every result. It is not committed. The views in `views/`
 are, and every sign-off run proves them equal to the ones just built.
