@@ -36,12 +36,18 @@ setting or flow stage changed.
 2 Flow results
 ==============
 
-Every stage gave run 11's result. The ECO stage wrote the same swaps (eight
-at SS, one at FF), the detailed router ended with 0 violations after 51 min
-44 s at a peak of 15.1 GB, and the routed block has 57,091 cells at 55.3%
-of the core. Of the sign-off command's 125 figures, 124 equal those of a
-release-bar run on run 11's build; the one that differs is the wall time of
-the RTL simulation.
+Every stage gave run 11's result: the routed netlist is byte-equal to run
+11's, and the GDS equal to it but for its dates (section 3). The ECO
+stage's log gives the same swaps (eight at SS, one at FF), the detailed
+router ended with 0 violations after 51 min 44 s at a peak of 15.1 GB, and
+the routed block has 57,091 cells at 55.3% of the core.
+
+To learn early whether the release bars pass, ``signoff run --release`` ran
+at four threads alongside run 12, from 17:26 to 18:37, in a clone of commit
+``90c1104`` whose build folder held run 11's routed build and its hand-off
+views. It ended in SIGNOFF PASS with the same 30 checks. Of the sign-off
+command's 125 figures, run 12's equal that run's in 124; the one that
+differs is the wall time of the RTL simulation.
 
 3 Hand-off views
 ================
@@ -95,7 +101,7 @@ Port-register skew at clk, TT   32.6 ps
 Clock-pin slew, TT              37.5 ps
 Die area (goal)                 84,214 um2
 Static IR drop, worst rail      1.84% (12.9 mV)
-DRC markers beyond stock rules  0
+DRC markers beyond stock rules  0 (177 of 882 windows)
 Power at the workload           191.4 mW, 144.7 mW in macros
 Wire length                     644,388 um
 Coverage, lines and branches    99.4%, 99.3%
@@ -180,7 +186,7 @@ lines run through the middle of its tiles, not along their seams. No supply
 strap, row or macro edge of the floorplan has that pitch. The markers
 therefore follow a tiling of seven routing cells in the tool rather than
 the design, and the sign-off DRC deck reads no marker beyond the stock
-rules on the same block. Their exact cause in the tool is not traced.
+rules in the windows of the same block that it reads. Their exact cause in the tool is not traced.
 
 8 Not done
 ==========
