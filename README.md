@@ -12,6 +12,9 @@ stages after it.
 
 ![Routed layout](doc/layout.png)
 
+The routed block with the outlines of its 23 macros, drawn by
+`flow/layout_picture.py` in runs 11 and 12, whose pictures are byte-equal.
+
 ## Targets and measured results
 
 The table gives each target of the requirements against the newest figure,
