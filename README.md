@@ -99,10 +99,10 @@ SHA-256 digests in run 12's record:
 - the LEF abstract and Liberty models of `func` and `shift` at SS and FF,
   also committed in `views/`
 - the chain order of the 16 scan chains
-- the integration notes, and the MBIST register map in the interface
-  datasheet, section 3
 
-GDS, netlist, SPEF and SDC are build results and are not committed.
+With them go two documents of the repository: the integration notes, and
+the interface datasheet, whose section 3 holds the MBIST register map. GDS,
+netlist, SPEF and SDC are build results and are not committed.
 
 ## Status
 
