@@ -127,6 +127,17 @@ KIT_LEFS      = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                 $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(MACRO_LEFS)
 KIT_GDS       = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
+# GDS and layout picture of a final folder. $(call stream_gds,folder)
+define stream_gds
+$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+  --output $(1)/klayout.lyt --lef-files $(KIT_LEFS) --reference-dir $(1) && \
+GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=orchid_pcl -rd in_def=$(1)/6_final.def \
+  -rd in_files="$(KIT_GDS)" -rd seal_file= -rd out_file=$(1)/6_final.gds \
+  -rd tech_file=$(1)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py && \
+$(PYTHON_EXE) flow/layout_picture.py $(1)/6_final.gds $(PLATFORM_DIR)/KLayout/asap7.lyp \
+  $(1)/6_final.png $(1)/6_final.def $(MACRO_LEFS)
+endef
+
 # One session for each mode and corner. $(call timing_reports,db,spef)
 define timing_reports
 for mode in $(REPORT_MODES); do for corner in $(REPORT_CORNERS); do \
@@ -168,19 +179,74 @@ final: route
 	$(call stage,final,$(FLOW_BUILD)/5_3_eco.odb flow/final.tcl $(STAGE_COMMON), \
 	  $(FINAL_BUILD)/6_final.def,,FINAL_BUILD=$(FINAL_BUILD) $(OPENROAD) flow/final.tcl)
 	$(call stage,gds,$(FINAL_BUILD)/6_final.def flow/layout_picture.py, \
-	  $(FINAL_BUILD)/6_final.gds,, \
-	  $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	    --output $(FINAL_BUILD)/klayout.lyt --lef-files $(KIT_LEFS) --reference-dir $(FINAL_BUILD) && \
-	  GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=orchid_pcl -rd in_def=$(FINAL_BUILD)/6_final.def \
-	    -rd in_files="$(KIT_GDS)" -rd seal_file= -rd out_file=$(FINAL_BUILD)/6_final.gds \
-	    -rd tech_file=$(FINAL_BUILD)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py && \
-	  $(PYTHON_EXE) flow/layout_picture.py $(FINAL_BUILD)/6_final.gds $(PLATFORM_DIR)/KLayout/asap7.lyp \
-	    $(FINAL_BUILD)/6_final.png $(FINAL_BUILD)/6_final.def $(MACRO_LEFS))
+	  $(FINAL_BUILD)/6_final.gds,,$(call stream_gds,$(FINAL_BUILD)))
 
 final-report: final
 	$(call stage,final_report,$(FINAL_BUILD)/6_final.odb $(FINAL_BUILD)/6_final.spef flow/report_timing.tcl \
 	  $(STAGE_COMMON),$(FLOW_BUILD)/reports/6_final_func_SS_timing.txt,, \
 	  $(call timing_reports,$(FINAL_BUILD)/6_final.odb,$(FINAL_BUILD)/6_final.spef))
+
+# ----------------------------------------------------------------------------
+# Margin ECO of release 1.1
+# ----------------------------------------------------------------------------
+
+# The ECO works on a copy of release 1.0's routed database, whose RTL and
+# scripts stay as they are. Its routed database is named as the flow's last
+# routed stage, so that flow/final.tcl writes its final views unchanged.
+ECO_BUILD  ?= build/eco
+ECO_FINAL  ?= $(ECO_BUILD)/final
+ECO_COMMON  = $(FLOW_COMMON) flow/stage.tcl $(CONSTRAINTS)
+ECO_RUN     = ECO_BUILD=$(ECO_BUILD) FLOW_BUILD=$(ECO_BUILD) openroad -no_init -exit
+
+# The plan sessions run one after another, each on the changes so far:
+# setup swaps at SS, hold buffers at FF, then setup again at SS.
+define margin_plan
+rm -f $(ECO_BUILD)/changes.txt $(ECO_BUILD)/setup_*.txt && \
+for step in setup hold recover; do \
+  corner=SS; [ $$step = hold ] && corner=FF; \
+  for mode in $(REPORT_MODES); do \
+    STEP=$$step MODE=$$mode CORNER=$$corner DB=$(ECO_BUILD)/start.odb SPEF=$(FINAL_BUILD)/6_final.spef \
+      $(ECO_RUN) -threads $(NUM_CORES) eco/plan.tcl > $(ECO_BUILD)/logs/plan_$${step}_$$mode.log 2>&1 || exit 1; \
+  done; \
+done
+endef
+
+# Before and after, one session for each mode and corner, three at a time.
+# $(call margin_reports,label,db,spef)
+define margin_reports
+for corner in $(REPORT_CORNERS); do \
+  $(call side_by_side, \
+    LABEL=$(1) MODE=func CORNER=$$corner DB=$(2) SPEF=$(3) $(ECO_RUN) -threads 2 eco/report.tcl \
+      > $(ECO_BUILD)/logs/report_$(1)_func_$$corner.log 2>&1, \
+    $(call side_by_side, \
+      LABEL=$(1) MODE=mbist CORNER=$$corner DB=$(2) SPEF=$(3) $(ECO_RUN) -threads 2 eco/report.tcl \
+        > $(ECO_BUILD)/logs/report_$(1)_mbist_$$corner.log 2>&1, \
+      LABEL=$(1) MODE=shift CORNER=$$corner DB=$(2) SPEF=$(3) $(ECO_RUN) -threads 2 eco/report.tcl \
+        > $(ECO_BUILD)/logs/report_$(1)_shift_$$corner.log 2>&1)) || exit 1; \
+done
+endef
+
+.PHONY: margin-eco margin-report
+
+margin-eco: final
+	@mkdir -p $(ECO_BUILD)/logs
+	$(call stage,margin_copy,$(FINAL_BUILD)/6_final.odb,$(ECO_BUILD)/start.odb,, \
+	  cp $(FINAL_BUILD)/6_final.odb $(ECO_BUILD)/start.odb)
+	$(call stage,margin_plan,$(ECO_BUILD)/start.odb $(FINAL_BUILD)/6_final.spef eco/session.tcl eco/plan.tcl \
+	  $(ECO_COMMON),$(ECO_BUILD)/changes.txt,$(NUM_CORES),$(margin_plan))
+	$(call stage,margin_apply,$(ECO_BUILD)/start.odb $(ECO_BUILD)/changes.txt eco/apply.tcl $(ECO_COMMON), \
+	  $(ECO_BUILD)/5_3_eco.odb,$(NUM_CORES),$(ECO_RUN) -threads $(NUM_CORES) eco/apply.tcl)
+	$(call stage,margin_final,$(ECO_BUILD)/5_3_eco.odb flow/final.tcl $(ECO_COMMON),$(ECO_FINAL)/6_final.spef,, \
+	  FINAL_BUILD=$(ECO_FINAL) FLOW_BUILD=$(ECO_BUILD) $(OPENROAD) flow/final.tcl)
+	$(call stage,margin_gds,$(ECO_FINAL)/6_final.def flow/layout_picture.py,$(ECO_FINAL)/6_final.gds,, \
+	  $(call stream_gds,$(ECO_FINAL)))
+
+margin-report: margin-eco
+	$(call stage,margin_report,$(FINAL_BUILD)/6_final.odb $(FINAL_BUILD)/6_final.spef $(ECO_FINAL)/6_final.odb \
+	  $(ECO_FINAL)/6_final.spef eco/report.tcl $(ECO_COMMON),$(ECO_BUILD)/reports/eco_shift_FF_endpoints.txt,, \
+	  $(call margin_reports,release_1_0,$(FINAL_BUILD)/6_final.odb,$(FINAL_BUILD)/6_final.spef) && \
+	  $(call margin_reports,eco,$(ECO_FINAL)/6_final.odb,$(ECO_FINAL)/6_final.spef))
+	@cat $(ECO_BUILD)/reports/*_endpoints.txt | grep endpoints
 
 # ----------------------------------------------------------------------------
 # Hand-off views
@@ -263,17 +329,26 @@ views: handoff
 handoff-selftest: handoff
 	@HANDOFF_BUILD=$(HANDOFF_BUILD) PYTHON_EXE=$(PYTHON_EXE) checks/boundary_selftest.sh
 
-# Everything from a clean checkout to GDS and the hand-off views, then the
-# sign-off command and the project's own checks. Every part runs, and any
-# failure fails the target. SIGNOFF_FLAGS=--record renews runs/signoff.csv
-# after a change that moves the main figures. SIGNOFF_FLAGS=--release judges
-# the release bars: nothing may be open, and the record check compares the
-# run with the committed runs/signoff.csv.
+# Everything from a clean checkout: release 1.0's database to GDS, the
+# margin ECO on a copy of it, and the hand-off views of the ECO's database.
+# The sign-off command then judges both databases side by side, each with
+# its own configuration, and the project's own checks run on the ECO's
+# build. Every part runs, and any failure fails the target.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
+# the main figures. SIGNOFF_FLAGS=--release judges the release bars: nothing
+# may be open, and the record check compares each run with the committed
+# runs/signoff.csv.
 SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS  ?= 7
 
-signoff: place-check cts-report final-report handoff
+signoff: place-check cts-report final-report margin-report handoff
 	@status=0; \
-	signoff run signoff/orchid_pcl.toml --out $(SIGNOFF_OUT) -j $(NUM_CORES) -D final=$(FINAL_BUILD) $(SIGNOFF_FLAGS) || status=1; \
+	$(call side_by_side, \
+	  signoff run signoff/orchid_pcl.toml --out $(SIGNOFF_OUT)/orchid_pcl -j $(SIGNOFF_JOBS) \
+	    -D final=$(FINAL_BUILD) $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT)_orchid_pcl.log 2>&1, \
+	  signoff run signoff/orchid_pcl_eco.toml --out $(SIGNOFF_OUT)/orchid_pcl_eco -j $(SIGNOFF_JOBS) \
+	    -D final=$(ECO_FINAL) $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT)_orchid_pcl_eco.log 2>&1) || status=1; \
+	tail -3 $(SIGNOFF_OUT)_orchid_pcl.log $(SIGNOFF_OUT)_orchid_pcl_eco.log; \
 	for check in $(OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
 	exit $$status
 
@@ -283,10 +358,10 @@ signoff: place-check cts-report final-report handoff
 
 # The targets that the sign-off command does not measure. Each script prints
 # PASS or FAIL lines and exits non-zero on a miss or when it cannot run.
-NETLIST ?= build/final/6_final.v
-ODB     ?= build/final/6_final.odb
-SPEF    ?= build/final/6_final.spef
-CHAINS  ?= build/final/scan_chains.txt
+NETLIST ?= $(ECO_FINAL)/6_final.v
+ODB     ?= $(ECO_FINAL)/6_final.odb
+SPEF    ?= $(ECO_FINAL)/6_final.spef
+CHAINS  ?= $(ECO_FINAL)/scan_chains.txt
 
 CHECKS_BUILD   := build/checks
 CHECK_OPENROAD := openroad -no_init -threads 3 -exit
