@@ -189,21 +189,23 @@ final-report: final
 HANDOFF_BUILD ?= build/handoff
 HANDOFF_CORES ?= 4
 HANDOFF_MODES := func mbist shift
-MODEL_VIEWS   := func_SS func_FF shift_SS shift_FF
+MODEL_VIEWS   := func_SS func_FF mbist_SS mbist_FF shift_SS shift_FF
 FINAL_FILES    = $(FINAL_BUILD)/6_final.odb $(FINAL_BUILD)/6_final.spef $(FINAL_BUILD)/6_final.v \
                  $(FINAL_BUILD)/6_final.gds $(FINAL_BUILD)/scan_chains.txt
 FINAL_TIMING   = $(FINAL_BUILD)/6_final.odb $(FINAL_BUILD)/6_final.spef
 HANDOFF_ENV    = FINAL_BUILD=$(FINAL_BUILD) HANDOFF_BUILD=$(HANDOFF_BUILD) FLOW_BUILD=$(FLOW_BUILD)
 HANDOFF_RUN    = $(HANDOFF_ENV) openroad -no_init -threads $(HANDOFF_CORES) -exit
+MODEL_RUN      = $(HANDOFF_ENV) openroad -no_init -threads 1 -exit flow/handoff_model.tcl
 SDC_VIEWS      = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_BUILD)/orchid_pcl_$(mode).sdc)
-LIB_VIEWS      = $(foreach view,$(MODEL_VIEWS),$(HANDOFF_BUILD)/orchid_pcl_$(view).lib)
+LIB_VIEWS      = $(foreach view,$(MODEL_VIEWS),$(foreach timing,early late,$(HANDOFF_BUILD)/orchid_pcl_$(view)_$(timing).lib))
 BOUNDARY_WORK  = $(HANDOFF_BUILD)/boundary
 
-# Two sessions side by side, both of which must pass. $(call side_by_side,a,b)
+# Two or three sessions side by side, all of which must pass.
+# $(call side_by_side,a,b[,c])
 define side_by_side
-( ( $(1) ) & first=$$!; ( $(2) ) & second=$$!; \
-  wait $$first; first_status=$$?; wait $$second; second_status=$$?; \
-  [ $$first_status -eq 0 ] && [ $$second_status -eq 0 ] )
+( sessions=""; ( $(1) ) & sessions="$$sessions $$!"; ( $(2) ) & sessions="$$sessions $$!"; \
+  $(if $(3),( $(3) ) & sessions="$$sessions $$!";) \
+  status=0; for session in $$sessions; do wait $$session || status=1; done; [ $$status -eq 0 ] )
 endef
 
 # One flat session and one model session of the boundary figures.
@@ -211,7 +213,8 @@ endef
 define boundary_view
 VIEW=flat MODE=$(1) CORNER=$(2) WORK=$(BOUNDARY_WORK) ODB=$(FINAL_BUILD)/6_final.odb SPEF=$(FINAL_BUILD)/6_final.spef \
   FLOW_BUILD=$(FLOW_BUILD) openroad -no_init -threads $(HANDOFF_CORES) -exit checks/boundary.tcl > $(BOUNDARY_WORK)/flat_$(1)_$(2).log 2>&1 && \
-VIEW=model MODE=$(1) CORNER=$(2) WORK=$(BOUNDARY_WORK) MODEL=$(HANDOFF_BUILD)/orchid_pcl_$(1)_$(2).lib \
+VIEW=model MODE=$(1) CORNER=$(2) WORK=$(BOUNDARY_WORK) MODEL_EARLY=$(HANDOFF_BUILD)/orchid_pcl_$(1)_$(2)_early.lib \
+  MODEL_LATE=$(HANDOFF_BUILD)/orchid_pcl_$(1)_$(2)_late.lib \
   sta -no_init -exit checks/boundary.tcl > $(BOUNDARY_WORK)/model_$(1)_$(2).log 2>&1
 endef
 
@@ -239,23 +242,24 @@ handoff: | $(if $(filter signoff,$(MAKECMDGOALS)),final)
 	  $(call side_by_side,MODE=func $(HANDOFF_RUN) flow/handoff_sdc.tcl,MODE=mbist $(HANDOFF_RUN) flow/handoff_sdc.tcl) && \
 	  MODE=shift $(HANDOFF_RUN) flow/handoff_sdc.tcl)
 	$(call stage,handoff_models,$(FINAL_TIMING) $(SDC_VIEWS) flow/handoff_model.tcl $(FLOW_COMMON), \
-	  $(HANDOFF_BUILD)/orchid_pcl_shift_FF.lib,, \
-	  $(call side_by_side,MODE=func CORNER=SS $(HANDOFF_RUN) flow/handoff_model.tcl, \
-	    MODE=func CORNER=FF $(HANDOFF_RUN) flow/handoff_model.tcl) && \
-	  $(call side_by_side,MODE=shift CORNER=SS $(HANDOFF_RUN) flow/handoff_model.tcl, \
-	    MODE=shift CORNER=FF $(HANDOFF_RUN) flow/handoff_model.tcl))
+	  $(HANDOFF_BUILD)/orchid_pcl_shift_FF_late.lib,, \
+	  $(call side_by_side,MODE=func CORNER=SS $(MODEL_RUN),MODE=mbist CORNER=SS $(MODEL_RUN),MODE=shift CORNER=SS $(MODEL_RUN)) && \
+	  $(call side_by_side,MODE=func CORNER=FF $(MODEL_RUN),MODE=mbist CORNER=FF $(MODEL_RUN),MODE=shift CORNER=FF $(MODEL_RUN)))
 	$(call stage,handoff_boundary,$(FINAL_TIMING) $(LIB_VIEWS) checks/boundary.tcl checks/boundary.py $(FLOW_COMMON) \
 	  constraints/clocks.tcl,$(HANDOFF_BUILD)/boundary.rst,, \
 	  rm -rf $(BOUNDARY_WORK) && mkdir -p $(BOUNDARY_WORK) && \
 	  $(call side_by_side,$(call boundary_view,func,SS),$(call boundary_view,func,FF)) && \
+	  $(call side_by_side,$(call boundary_view,mbist,SS),$(call boundary_view,mbist,FF)) && \
 	  $(call side_by_side,$(call boundary_view,shift,SS),$(call boundary_view,shift,FF)); \
 	  $(PYTHON_EXE) checks/boundary.py --bound 5 --table $(HANDOFF_BUILD)/boundary.rst \
 	    $(foreach view,$(MODEL_VIEWS),$(view):$(BOUNDARY_WORK)/flat_$(view).txt:$(BOUNDARY_WORK)/model_$(view).txt))
 	@grep -h "^PASS\|^FAIL" $(FLOW_BUILD)/logs/handoff_boundary.log
 
 # The committed LEF and Liberty views, renewed from the hand-off build.
-# signoff/orchid_pcl.toml holds them equal to it under [[rebuilt]].
+# signoff/orchid_pcl.toml holds them equal to it under [[rebuilt]], so
+# models of an older naming are removed first.
 views: handoff
+	rm -f views/orchid_pcl_*.lib
 	cp $(HANDOFF_BUILD)/orchid_pcl.lef $(LIB_VIEWS) views/
 
 # The boundary comparison must fail on a model with one setup arc 20 ps off

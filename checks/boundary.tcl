@@ -3,11 +3,11 @@
 # Boundary path figures of the flat block or its model
 # ----------------------------------------------------------------------------
 
-# VIEW is flat (routed database and SPEF) or model (the Liberty model in a
-# wrapper). Both views get the same boundary: clk ideal at the pin, 20 ps at
-# every input, 4 fF on every output, no uncertainty, delays of 0 against
-# clk. The flat view takes the project's clocks and derates, and writes the
-# wrapper that the model view reads.
+# VIEW is flat (routed database and SPEF) or model (the early and late
+# Liberty models in a wrapper). Both views get the same boundary: clk ideal
+# at the pin, 20 ps at every input, 4 fF on every output, no uncertainty,
+# delays of 0 against clk. The flat view takes the project's clocks and
+# derates, and writes the wrapper that the model view reads.
 set view   $::env(VIEW)
 set mode   $::env(MODE)
 set corner $::env(CORNER)
@@ -21,7 +21,7 @@ proc give_up {reason} {
   exit 2
 }
 
-set period [dict get {func 943 shift 10000} $mode]
+set period [dict get {func 943 mbist 943 shift 10000} $mode]
 set side   [dict get {SS max FF min} $corner]
 
 # Paths by edge: a key input to its first register, a result register to
@@ -40,6 +40,16 @@ set paths [dict get {
     {north axi_awvalid   setup}
     {north axi_rdata[0]  output}
     {north axi_bvalid    output}
+    {north rst_n         through key_ready}
+    {south mbist_start   setup}
+    {south mbist_done    output}
+  }
+  mbist {
+    {west  key_data[103] setup}
+    {west  key_data[103] hold}
+    {east  res_valid     output}
+    {north axi_wdata[0]  setup}
+    {north axi_rdata[0]  output}
     {north rst_n         through key_ready}
     {south mbist_start   setup}
     {south mbist_done    output}
@@ -67,16 +77,21 @@ if {$view eq "flat"} {
   read_db $::env(ODB)
 
   set core_period   $period
-  set control_clock [dict get {func ctl_clk shift clk} $mode]
+  set control_clock [dict get {func ctl_clk mbist ctl_clk shift clk} $mode]
   set ::clock_tree_built 1
   source constraints/clocks.tcl
 
   # In shift the scan enables of the flops and scan-out gates are held at 1,
   # not scan_en itself, because OpenSTA passes no clock edge through an ICG
   # whose test enable is held at 1.
-  if {$mode eq "func"} {
+  if {$mode ne "shift"} {
     set_case_analysis 0 [get_ports scan_en]
-  } else {
+  }
+  if {$mode eq "mbist"} {
+    set collar_select [get_cells -filter "ref_name =~ *DF*" {u_mbist.test_sel* *.collar_sel*}]
+    set_case_analysis 1 [get_pins -of_objects $collar_select -filter "direction == output"]
+  }
+  if {$mode eq "shift"} {
     set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == SE"]
     set_case_analysis 1 [get_pins scan_out_gate_*/B]
   }
@@ -108,10 +123,15 @@ if {$view eq "flat"} {
   close $out
 } else {
   set wrapper $work/wrapper_${mode}_$corner.v
-  if {![file exists $::env(MODEL)] || ![file exists $wrapper]} {
-    give_up "no model at $::env(MODEL) or no wrapper at $wrapper"
+  foreach file [list $::env(MODEL_EARLY) $::env(MODEL_LATE) $wrapper] {
+    if {![file exists $file]} {
+      give_up "no file at $file"
+    }
   }
-  read_liberty $::env(MODEL)
+
+  # The early model times the min paths and the late model the max paths.
+  read_liberty -min $::env(MODEL_EARLY)
+  read_liberty -max $::env(MODEL_LATE)
   read_verilog $wrapper
   link_design orchid_pcl_wrapper
 

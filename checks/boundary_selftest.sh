@@ -12,7 +12,10 @@ boundary=$handoff/boundary
 work=$handoff/boundary_selftest
 missed=0
 
-for file in "$handoff/orchid_pcl_func_SS.lib" "$boundary/flat_func_SS.txt" "$boundary/wrapper_func_SS.v"; do
+early=$handoff/orchid_pcl_func_SS_early.lib
+late=$handoff/orchid_pcl_func_SS_late.lib
+
+for file in "$early" "$late" "$boundary/flat_func_SS.txt" "$boundary/wrapper_func_SS.v"; do
   if [ ! -f "$file" ]; then
     echo "selftest: no $file, make handoff builds it"
     exit 2
@@ -26,29 +29,37 @@ cp "$boundary/wrapper_func_SS.v" "$work/"
 # Bad models
 # ----------------------------------------------------------------------------
 
-# The setup arc of key_data[103] made 20 ps larger, rising and falling
+# The setup tables of key_data[103] made 20 ps larger, rising and falling,
+# in the late model, which times setup
 awk '
   /pin \(key_data\[103\]\)/ { in_pin = 1 }
   in_pin && /timing_type : setup_rising/ { in_setup = 1 }
-  in_setup && /_constraint/ && edited < 2 {
-    match($0, /"[-0-9.]+"/)
-    value = substr($0, RSTART + 1, RLENGTH - 2) + 20
-    $0 = substr($0, 1, RSTART) sprintf("%.2f", value) substr($0, RSTART + RLENGTH - 1)
-    edited++
+  in_setup && /timing \(\) \{|pin \(/ { in_setup = 0; in_pin = 0 }
+  in_setup && /"/ {
+    line = ""
+    rest = $0
+    while (match(rest, /-?[0-9]+\.[0-9]+/)) {
+      line = line substr(rest, 1, RSTART - 1) sprintf("%.2f", substr(rest, RSTART, RLENGTH) + 20)
+      rest = substr(rest, RSTART + RLENGTH)
+    }
+    $0 = line rest
   }
   { print }
-' "$handoff/orchid_pcl_func_SS.lib" > "$work/setup_off.lib"
+' "$late" > "$work/setup_off.lib"
 
-# The clock-to-output arc of res_valid taken out
+# The clock-to-output arc of res_valid taken out of the late model
 awk '
   /pin \(res_valid\)/ { in_pin = 1 }
-  in_pin && /timing \(\) \{/ { skip = 1 }
-  skip { if (/^ *}$/ && ++closed == 1) { skip = 0; in_pin = 0 }; next }
+  in_pin && /timing \(\) \{/ { skip = 1; depth = 0 }
+  skip {
+    depth += gsub(/\{/, "{") - gsub(/\}/, "}")
+    if (depth == 0) { skip = 0; in_pin = 0 }
+    next
+  }
   { print }
-' "$handoff/orchid_pcl_func_SS.lib" > "$work/arc_gone.lib"
+' "$late" > "$work/arc_gone.lib"
 
-if cmp -s "$work/setup_off.lib" "$handoff/orchid_pcl_func_SS.lib" || \
-   cmp -s "$work/arc_gone.lib" "$handoff/orchid_pcl_func_SS.lib"; then
+if cmp -s "$work/setup_off.lib" "$late" || cmp -s "$work/arc_gone.lib" "$late"; then
   echo "selftest: a bad model came out equal to the good one"
   exit 2
 fi
@@ -63,7 +74,7 @@ expect() {
   local name=$1 pattern=$2
   mkdir -p "$work/$name"
   cp "$work/wrapper_func_SS.v" "$work/$name/"
-  VIEW=model MODE=func CORNER=SS WORK="$work/$name" MODEL="$work/$name.lib" \
+  VIEW=model MODE=func CORNER=SS WORK="$work/$name" MODEL_EARLY="$early" MODEL_LATE="$work/$name.lib" \
     sta -no_init -exit checks/boundary.tcl > "$work/$name.sta.log" 2>&1
   if $python checks/boundary.py --bound 5 \
        "func_SS:$boundary/flat_func_SS.txt:$work/$name/model_func_SS.txt" > "$work/$name.log" 2>&1; then
