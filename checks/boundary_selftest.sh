@@ -45,21 +45,27 @@ awk '
     $0 = line rest
   }
   { print }
-' "$late" > "$work/setup_off.lib"
+' "$late" > "$work/setup_off_late.lib"
+cp "$early" "$work/setup_off_early.lib"
 
-# The clock-to-output arc of res_valid taken out of the late model
-awk '
-  /pin \(res_valid\)/ { in_pin = 1 }
-  in_pin && /timing \(\) \{/ { skip = 1; depth = 0 }
-  skip {
-    depth += gsub(/\{/, "{") - gsub(/\}/, "}")
-    if (depth == 0) { skip = 0; in_pin = 0 }
-    next
-  }
-  { print }
-' "$late" > "$work/arc_gone.lib"
+# The clock-to-output arc of res_valid taken out of both models, because
+# OpenSTA times the max paths with the early model's arc when the late one
+# has none
+for timing in early late; do
+  awk '
+    /pin \(res_valid\)/ { in_pin = 1 }
+    in_pin && /timing \(\) \{/ { skip = 1; depth = 0 }
+    skip {
+      depth += gsub(/\{/, "{") - gsub(/\}/, "}")
+      if (depth == 0) { skip = 0; in_pin = 0 }
+      next
+    }
+    { print }
+  ' "$handoff/orchid_pcl_func_SS_$timing.lib" > "$work/arc_gone_$timing.lib"
+done
 
-if cmp -s "$work/setup_off.lib" "$late" || cmp -s "$work/arc_gone.lib" "$late"; then
+if cmp -s "$work/setup_off_late.lib" "$late" || cmp -s "$work/arc_gone_late.lib" "$late" || \
+   cmp -s "$work/arc_gone_early.lib" "$early"; then
   echo "selftest: a bad model came out equal to the good one"
   exit 2
 fi
@@ -68,13 +74,14 @@ fi
 # Comparison
 # ----------------------------------------------------------------------------
 
-# expect NAME PATTERN: the comparison with model NAME must exit non-zero and
-# print a line that matches the pattern.
+# expect NAME PATTERN: the comparison with the models NAME_early and
+# NAME_late must exit non-zero and print a line that matches the pattern.
 expect() {
   local name=$1 pattern=$2
   mkdir -p "$work/$name"
   cp "$work/wrapper_func_SS.v" "$work/$name/"
-  VIEW=model MODE=func CORNER=SS WORK="$work/$name" MODEL_EARLY="$early" MODEL_LATE="$work/$name.lib" \
+  VIEW=model MODE=func CORNER=SS WORK="$work/$name" \
+    MODEL_EARLY="$work/${name}_early.lib" MODEL_LATE="$work/${name}_late.lib" \
     sta -no_init -exit checks/boundary.tcl > "$work/$name.sta.log" 2>&1
   if $python checks/boundary.py --bound 5 \
        "func_SS:$boundary/flat_func_SS.txt:$work/$name/model_func_SS.txt" > "$work/$name.log" 2>&1; then
