@@ -71,7 +71,7 @@ set period [get_property [get_clocks clk] period]
 # and 4 fF lies between two loads, so that the boundary comparison reads
 # the load tables between their points.
 set clock_slews {10 20 40 80}
-set data_slews  {5 20 80 320}
+set data_slews  {5 20 60 150 320}
 set loads       {0.72 2.88 11.52 92.16}
 set base_slew   20
 set conditions  [dict get {SS {0.63 100} FF {0.77 0}} $corner]
