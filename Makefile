@@ -253,13 +253,14 @@ margin-report: margin-eco
 # ----------------------------------------------------------------------------
 
 HANDOFF_BUILD ?= build/handoff
+HANDOFF_FROM  ?= $(ECO_FINAL)
 HANDOFF_CORES ?= 4
 HANDOFF_MODES := func mbist shift
 MODEL_VIEWS   := func_SS func_FF mbist_SS mbist_FF shift_SS shift_FF
-FINAL_FILES    = $(FINAL_BUILD)/6_final.odb $(FINAL_BUILD)/6_final.spef $(FINAL_BUILD)/6_final.v \
-                 $(FINAL_BUILD)/6_final.gds $(FINAL_BUILD)/scan_chains.txt
-FINAL_TIMING   = $(FINAL_BUILD)/6_final.odb $(FINAL_BUILD)/6_final.spef
-HANDOFF_ENV    = FINAL_BUILD=$(FINAL_BUILD) HANDOFF_BUILD=$(HANDOFF_BUILD) FLOW_BUILD=$(FLOW_BUILD)
+FINAL_FILES    = $(HANDOFF_FROM)/6_final.odb $(HANDOFF_FROM)/6_final.spef $(HANDOFF_FROM)/6_final.v \
+                 $(HANDOFF_FROM)/6_final.gds $(HANDOFF_FROM)/scan_chains.txt
+FINAL_TIMING   = $(HANDOFF_FROM)/6_final.odb $(HANDOFF_FROM)/6_final.spef
+HANDOFF_ENV    = FINAL_BUILD=$(HANDOFF_FROM) HANDOFF_BUILD=$(HANDOFF_BUILD) FLOW_BUILD=$(FLOW_BUILD)
 HANDOFF_RUN    = $(HANDOFF_ENV) openroad -no_init -threads $(HANDOFF_CORES) -exit
 MODEL_RUN      = $(HANDOFF_ENV) openroad -no_init -threads 1 -exit flow/handoff_model.tcl
 SDC_VIEWS      = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_BUILD)/orchid_pcl_$(mode).sdc)
@@ -277,7 +278,7 @@ endef
 # One flat session and one model session of the boundary figures.
 # $(call boundary_view,mode,corner)
 define boundary_view
-VIEW=flat MODE=$(1) CORNER=$(2) WORK=$(BOUNDARY_WORK) ODB=$(FINAL_BUILD)/6_final.odb SPEF=$(FINAL_BUILD)/6_final.spef \
+VIEW=flat MODE=$(1) CORNER=$(2) WORK=$(BOUNDARY_WORK) ODB=$(HANDOFF_FROM)/6_final.odb SPEF=$(HANDOFF_FROM)/6_final.spef \
   FLOW_BUILD=$(FLOW_BUILD) openroad -no_init -threads $(HANDOFF_CORES) -exit checks/boundary.tcl > $(BOUNDARY_WORK)/flat_$(1)_$(2).log 2>&1 && \
 VIEW=model MODE=$(1) CORNER=$(2) WORK=$(BOUNDARY_WORK) MODEL_EARLY=$(HANDOFF_BUILD)/orchid_pcl_$(1)_$(2)_early.lib \
   MODEL_LATE=$(HANDOFF_BUILD)/orchid_pcl_$(1)_$(2)_late.lib \
@@ -286,22 +287,22 @@ endef
 
 .PHONY: handoff handoff-selftest views
 
-# Every view comes from the routed database as it stands; the flow is not
+# Every view comes from the ECO's routed database as it stands; the flow is not
 # run again. When make signoff builds the database, the views wait for it.
-handoff: | $(if $(filter signoff,$(MAKECMDGOALS)),final)
+handoff: | $(if $(filter signoff,$(MAKECMDGOALS)),margin-eco)
 	@for file in $(FINAL_FILES); do \
-	  [ -f $$file ] || { echo "handoff: no $$file, make final builds it"; exit 1; }; \
+	  [ -f $$file ] || { echo "handoff: no $$file, make margin-eco builds it"; exit 1; }; \
 	done
 	@mkdir -p $(HANDOFF_BUILD)
-	$(call stage,handoff_copy,$(FINAL_BUILD)/6_final.gds $(FINAL_BUILD)/6_final.v $(FINAL_BUILD)/6_final.spef, \
+	$(call stage,handoff_copy,$(HANDOFF_FROM)/6_final.gds $(HANDOFF_FROM)/6_final.v $(HANDOFF_FROM)/6_final.spef, \
 	  $(HANDOFF_BUILD)/orchid_pcl_fast.spef,, \
-	  cp $(FINAL_BUILD)/6_final.gds $(HANDOFF_BUILD)/orchid_pcl.gds && \
-	  cp $(FINAL_BUILD)/6_final.v $(HANDOFF_BUILD)/orchid_pcl.v && \
-	  cp $(FINAL_BUILD)/6_final.spef $(HANDOFF_BUILD)/orchid_pcl_slow.spef && \
-	  cp $(FINAL_BUILD)/6_final.spef $(HANDOFF_BUILD)/orchid_pcl_fast.spef)
-	$(call stage,handoff_chains,$(FINAL_BUILD)/scan_chains.txt flow/handoff_chains.tcl, \
+	  cp $(HANDOFF_FROM)/6_final.gds $(HANDOFF_BUILD)/orchid_pcl.gds && \
+	  cp $(HANDOFF_FROM)/6_final.v $(HANDOFF_BUILD)/orchid_pcl.v && \
+	  cp $(HANDOFF_FROM)/6_final.spef $(HANDOFF_BUILD)/orchid_pcl_slow.spef && \
+	  cp $(HANDOFF_FROM)/6_final.spef $(HANDOFF_BUILD)/orchid_pcl_fast.spef)
+	$(call stage,handoff_chains,$(HANDOFF_FROM)/scan_chains.txt flow/handoff_chains.tcl, \
 	  $(HANDOFF_BUILD)/orchid_pcl_scan_chains.txt,,$(HANDOFF_ENV) tclsh flow/handoff_chains.tcl)
-	$(call stage,handoff_lef,$(FINAL_BUILD)/6_final.odb flow/handoff_lef.tcl, \
+	$(call stage,handoff_lef,$(HANDOFF_FROM)/6_final.odb flow/handoff_lef.tcl, \
 	  $(HANDOFF_BUILD)/orchid_pcl.lef,,$(HANDOFF_RUN) flow/handoff_lef.tcl)
 	$(call stage,handoff_sdc,$(FINAL_TIMING) flow/handoff_sdc.tcl $(FLOW_COMMON) $(CONSTRAINTS), \
 	  $(HANDOFF_BUILD)/orchid_pcl_shift.sdc,, \
@@ -322,7 +323,7 @@ handoff: | $(if $(filter signoff,$(MAKECMDGOALS)),final)
 	@grep -h "^PASS\|^FAIL" $(FLOW_BUILD)/logs/handoff_boundary.log
 
 # The committed LEF and Liberty views, renewed from the hand-off build.
-# signoff/orchid_pcl.toml holds them equal to it under [[rebuilt]], so
+# signoff/orchid_pcl_eco.toml holds them equal to it under [[rebuilt]], so
 # models of an older naming are removed first.
 views: handoff
 	rm -f views/orchid_pcl_*.lib
