@@ -12,13 +12,11 @@ include = "signoff/orchid_pcl.toml"
 # ----------------------------------------------------------------------------
 
 # Only swaps and hold buffers may differ from release 1.0's routed database.
-# Each hold buffer takes the place of a run of filler and decap cells,
-# which are removed, and the rest of the run is filled again.
+# Each hold buffer takes the place of a run of filler and decap cells near
+# its endpoint, which the check does not count as start cells.
 [frozen]
-start  = "build/final/6_final.odb"
-keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic", "placement"]
-except = ["FILLER_*"]
-reason = "filler and decap cells give way to the hold buffers of the ECO"
+start = "build/final/6_final.odb"
+keep  = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic", "placement"]
 
 # ----------------------------------------------------------------------------
 # Hand-off views
