@@ -212,7 +212,8 @@ reload the tables and set ``LOOKUP_EN`` afterwards.
 ``make handoff`` builds every view from the routed database into
 ``build/handoff`` without running the flow again, and ``make signoff`` builds
 them before it runs the sign-off command. The views are given in the following
-table, with their sizes in run 11.
+table, with their sizes in run 11, and those of the timing models and the
+boundary table as built from release 1.0's routed database.
 
 ================================ ================================================ =========
 File                             Contents                                         Size
@@ -226,20 +227,26 @@ File                             Contents                                       
 ``orchid_pcl_mbist.sdc``         Stand-alone constraints of ``mbist``             136 kB
 ``orchid_pcl_shift.sdc``         Stand-alone constraints of ``shift``             133 kB
 ``orchid_pcl.lef``               Abstract of the block                            53 kB
-``orchid_pcl_func_SS.lib``       Timing model of ``func`` at SS                   164 kB
-``orchid_pcl_func_FF.lib``       Timing model of ``func`` at FF                   164 kB
-``orchid_pcl_shift_SS.lib``      Timing model of ``shift`` at SS                  173 kB
-``orchid_pcl_shift_FF.lib``      Timing model of ``shift`` at FF                  173 kB
+``orchid_pcl_func_*.lib``        Early and late timing models of ``func`` at SS   439 kB each
+                                 and FF (section 7.4)
+``orchid_pcl_mbist_*.lib``       The same of ``mbist``                            439 kB each
+``orchid_pcl_shift_*.lib``       The same of ``shift``                            460 kB each
 ``orchid_pcl_scan_chains.txt``   Chain order (section 6.1)                        773 kB
-``boundary.rst``                 Boundary paths, flat block against the model     3 kB
+``boundary.rst``                 Boundary paths, flat block against the models    5 kB
 ================================ ================================================ =========
 
-The LEF and the four Liberty models are also kept in ``views/`` of the
-repository. ``make views`` copies them there from the build, and every
+The LEF and the twelve Liberty models are also kept in ``views/`` of the
+repository. ``make views`` replaces them there from the build, and every
 sign-off run proves that the committed views equal the ones just built. Each
 names its generator in its first lines. Two builds from run 10's database,
-one from run 11's and one in run 12 gave byte-equal views. The GDS, netlist,
-SPEF and SDC are build results and are never committed.
+one from run 11's and one in run 12 gave byte-equal views of release 1.0,
+whose models held single values at 20 ps. The ``func`` models at SS of
+section 7.4, built twice from release 1.0's database, came out byte-equal.
+The GDS, netlist, SPEF and SDC are build results and are never committed.
+
+The six model sessions run three side by side at one thread each. Built from
+release 1.0's routed database, the three SS sessions took 9.6 minutes and the
+three FF sessions 10.0 minutes, 19.7 minutes in all.
 
 ASAP7 ships one set of extraction rules, so the slow and fast SPEF hold the
 same extraction, and the corners differ by their cell libraries alone.
@@ -296,32 +303,97 @@ model of section 7.4 holds the scan enables of the flops and scan-out gates at
 -----------------
 
 The Liberty models are written by ``flow/handoff_model.tcl``, one session for
-each mode and corner. Each holds the cell ``orchid_pcl`` with its area, the
-capacitance of every input pin, setup and hold of every input against the
-rising edge of ``clk``, a clock-to-output table of every output over loads
-from 0.72 to 46.08 fF, the paths from ``rst_n`` and ``ctl_rst_n`` to the
-readies that they gate, and the insertion of section 2 as clock tree paths on
-``clk``. The models are given in the following table.
+each mode and corner, and each session writes an early and a late model. Each
+model holds the cell ``orchid_pcl`` with its area, the capacitance and
+``max_transition`` of every input pin, the ``max_capacitance`` of every output
+pin, setup and hold of every input against the rising edge of ``clk``, the
+clock-to-output delay of every output, the paths from ``rst_n`` and
+``ctl_rst_n`` to the readies that they gate, and the insertion of section 2 as
+clock tree paths on ``clk``. The models are given in the following table.
 
-=============================== ========= ====== ===================
-File                            Mode      Corner Delays
-=============================== ========= ====== ===================
-``orchid_pcl_func_SS.lib``      ``func``  SS     Latest, for setup
-``orchid_pcl_func_FF.lib``      ``func``  FF     Earliest, for hold
-``orchid_pcl_shift_SS.lib``     ``shift`` SS     Latest, for setup
-``orchid_pcl_shift_FF.lib``     ``shift`` FF     Earliest, for hold
-=============================== ========= ====== ===================
+==================================== ========= ====== ==========
+File                                 Mode      Corner Delays
+==================================== ========= ====== ==========
+``orchid_pcl_func_SS_early.lib``     ``func``  SS     Earliest
+``orchid_pcl_func_SS_late.lib``      ``func``  SS     Latest
+``orchid_pcl_func_FF_early.lib``     ``func``  FF     Earliest
+``orchid_pcl_func_FF_late.lib``      ``func``  FF     Latest
+``orchid_pcl_mbist_SS_early.lib``    ``mbist`` SS     Earliest
+``orchid_pcl_mbist_SS_late.lib``     ``mbist`` SS     Latest
+``orchid_pcl_mbist_FF_early.lib``    ``mbist`` FF     Earliest
+``orchid_pcl_mbist_FF_late.lib``     ``mbist`` FF     Latest
+``orchid_pcl_shift_SS_early.lib``    ``shift`` SS     Earliest
+``orchid_pcl_shift_SS_late.lib``     ``shift`` SS     Latest
+``orchid_pcl_shift_FF_early.lib``    ``shift`` FF     Earliest
+``orchid_pcl_shift_FF_late.lib``     ``shift`` FF     Latest
+==================================== ========= ====== ==========
 
-The top must use them as follows:
+The early model's delays are the earliest arrivals, taken with the block's
+early OCV derate (0.95 on cells and nets, 0.90 on the SRAMs), and the late
+model's the latest, taken with the late derate (1.05 and 1.10). Setup is taken
+with late data and an early capture clock, and hold the other way round, as
+in the block's own sign-off. Both models of a corner carry the same checks,
+clock tree paths and pin limits, and no figure holds clock uncertainty.
 
-- Each arc carries the block's own OCV (5% on cells and nets, 10% on the
-  SRAMs) and no clock uncertainty. The top sets a derate of 1.0 on the block's
-  instance, so that the OCV is not counted twice, and applies its own
-  uncertainty.
-- Each arc assumes 20 ps of transition at every input pin, ``clk`` included.
-- Setup at the block's pins is timed on the SS model and hold on the FF model.
-  The SS model's clock-to-output delays are the latest and the FF model's the
-  earliest, so hold at SS against the block's outputs is not covered.
+Every delay and check is a table. Setup and hold run over the transition at
+``clk`` and the input's own transition, clock-to-output delays over the
+transition at ``clk`` and the load, the reset paths over the reset's
+transition and the load, and the clock tree paths over the transition at
+``clk``. The points of each axis are given in the following table.
+
+================== ======================== ====================================================
+Axis               Points                   Last point
+================== ======================== ====================================================
+``clk`` transition 10, 20, 40, 80 ps        Above the 60 ps at TT to which the block's own tree
+                                            is built, so that a top's tree built to the same
+                                            rule stays inside the table
+Input transition   5, 20, 60, 150, 320 ps   The kit's ``max_transition`` of the first cells
+                                            behind every input
+Load               0.72, 2.88, 11.52,       The kit's ``max_capacitance`` of the output buffers
+                   92.16 fF                 (``BUFx2``, LVT and SLVT)
+================== ======================== ====================================================
+
+Each input pin's ``max_transition`` is the smallest limit in the kit Liberty
+of the cell pins on its net at that corner, 320 ps for every input. Each
+output pin's ``max_capacitance`` is its buffer's limit less the buffer's own
+net inside the block, from 78.3 to 91.9 fF at both corners. Beyond 80 ps at
+``clk`` the tables are extrapolated. Both transition axes hold 20 ps, and
+4 fF lies between two loads, so the comparison of section 7.5 reads every
+load table between its points. The input axis has a fifth point, because
+with four (5, 20, 80 and 320 ps) the setup of ``axi_wdata[0]`` at FF, with
+150 ps at the input, came out 4.0 ps below the flat block. Four points on the
+other axes keep the six sessions within 20 minutes at three threads
+(section 7.1).
+
+The top reads the two models of a corner as that corner's min and max
+libraries, for example in OpenSTA:
+
+.. code-block:: tcl
+
+   read_liberty -min orchid_pcl_func_SS_early.lib
+   read_liberty -max orchid_pcl_func_SS_late.lib
+
+With one scene for each corner, ``define_scene`` takes the same files with
+``-liberty_min`` and ``-liberty_max``. The analysis then takes each file as
+given in the following table, at SS and at FF alike.
+
+========== ============================= =============================
+Analysis   Block outputs (launch)        Block inputs (capture)
+========== ============================= =============================
+Setup      Late model, latest delays     Setup tables
+Hold       Early model, earliest delays  Hold tables
+========== ============================= =============================
+
+The top must also use the models as follows:
+
+- The arcs carry the block's own OCV. The top sets a derate of 1.0 on the
+  block's instance, so that the OCV is not counted twice, and applies its own
+  clock uncertainty.
+- The ``mbist`` model is used in the top's MBIST mode. Its arcs equal those of
+  ``func`` at SS. At FF the rising setup of the eight DIT index bits
+  (``key_data[103:100]`` and ``key_data[71:68]``) is up to 1.0 ps smaller, on
+  the paths through the DIT macro's collar, whose select is held in
+  ``mbist``.
 - The AXI4-Lite registers are clocked by ``ctl_clk``, every other ``clk``
   edge, while the model's arcs are written against ``clk``. Paths between the
   top's AXI master and the ``axi_*`` pins get a multicycle path of 2 for setup
@@ -329,10 +401,24 @@ The top must use them as follows:
 - With a propagated clock the arcs count from the clock at the ``clk`` pin.
   With an ideal clock OpenSTA takes the insertion off the pin, so that the
   block's registers stand at the ideal edge like the top's own.
-- ``scan_en`` has no arc in the ``func`` model, which holds it at 0. In the
-  ``shift`` model it has setup and hold against the clock gates' test enables,
-  its only loads left free there (section 7.3). The top settles it within its
-  budget of section 4 before the first shift or capture edge.
+- ``scan_en`` has no arc in the ``func`` and ``mbist`` models, which hold it at
+  0. In the ``shift`` model it has setup and hold against the clock gates'
+  test enables, its only loads left free there (section 7.3). The top settles
+  it within its budget of section 4 before the first shift or capture edge.
+- ``axi_bresp[0]``, ``axi_rresp[0]`` and, outside ``shift``, the
+  ``scan_out`` pins are constant and have no delay arc.
+
+OpenSTA keeps the arrivals under ``ctl_clk``, a generated clock, when only the
+transition at ``clk`` changes, and they were 10.4 ps stale at SS between 10
+and 80 ps. The generator therefore has every arrival found again
+(``sta::arrivals_invalid``) after each change, and so must a top that times
+the flat block in OpenSTA at more than one ``clk`` transition in a session.
+
+OpenSTA 3.1 stops with a segmentation fault in ``report_lib_cell`` on these
+models, as on those of release 1.0, when it reaches the clock tree paths,
+which have no related pin. Reading the models and timing with them are not
+affected, and ``report_lib_cell`` lists every other arc when the clock tree
+paths are taken out.
 
 OpenROAD's own ``write_timing_model`` was tried on run 10's database with the
 ``func`` SDC and was not taken. It left out every AXI4-Lite arc, because
@@ -345,21 +431,24 @@ of the paths were missing.
 ------------------
 
 ``make handoff`` also times a few boundary paths of each edge on the flat
-routed block and on its model, with ``checks/boundary.tcl``. Both get the same
-boundary: ``clk`` at the pin with no insertion outside the block, 20 ps at
-every input, 4 fF on every output, no uncertainty, and delays of 0 against
-``clk``. The flat block takes the project's clocks and derates.
-``checks/boundary.py`` fails when a path is missing from either view or when
-the model is more than 5 ps away from the flat block, and
-``make handoff-selftest`` shows it fail on a model with one setup arc 20 ps
-off and on one without the clock-to-output arc of ``res_valid``.
+routed block and on its models, with ``checks/boundary.tcl``, in every mode at
+SS and FF. Both get the same boundary: ``clk`` at the pin with no insertion
+outside the block, 20 ps at every input, 4 fF on every output, no
+uncertainty, and delays of 0 against ``clk``. The flat block takes the
+project's clocks and derates, and the models are read as in section 7.4, the
+early one with ``-min`` and the late one with ``-max``. Clock-to-output is
+the latest arrival at SS and the earliest at FF. ``checks/boundary.py`` fails
+when a path is missing from either view or when the model is more than 5 ps
+away from the flat block, and ``make handoff-selftest`` shows it fail on a
+late model with the setup tables of one input 20 ps off and on one without
+the clock-to-output arc of ``res_valid``.
 
 Setup is the time before the ``clk`` edge at the pin by which an input must
 settle, and hold the time after it for which it must stay. The setup of
 ``key_data[103]`` ends at an address pin of the DIT macro, which takes its
 index from the key port, and its hold at the key register. ``scan_in[0]``
-ends at the head of chain 0. The figures at SS are given in the following
-table.
+ends at the head of chain 0. The figures at SS, built from release 1.0's
+routed database, are given in the following table.
 
 ========= ===== ================= ============================= ========= ========== ========
 Mode      Edge  Port              Figure                        Flat (ps) Model (ps) Gap (ps)
@@ -367,21 +456,29 @@ Mode      Edge  Port              Figure                        Flat (ps) Model 
 ``func``  West  ``key_data[103]`` setup before clk              84.4      84.4       +0.0
 ``func``  West  ``key_data[103]`` hold after clk                167.4     167.4      +0.0
 ``func``  West  ``key_valid``     setup before clk              53.7      53.7       +0.0
-``func``  West  ``key_ready``     clk to output                 876.9     876.9      +0.0
-``func``  East  ``res_valid``     clk to output                 611.1     611.1      +0.0
+``func``  West  ``key_ready``     clk to output                 876.9     876.8      -0.1
+``func``  East  ``res_valid``     clk to output                 611.1     611.0      -0.1
 ``func``  East  ``res_action[0]`` clk to output                 550.4     550.4      +0.0
 ``func``  North ``axi_wdata[0]``  setup before clk              -50.0     -50.0      +0.0
 ``func``  North ``axi_wdata[0]``  hold after clk                198.7     198.7      +0.0
 ``func``  North ``axi_awvalid``   setup before clk              68.6      68.6       +0.0
 ``func``  North ``axi_rdata[0]``  clk to output                 629.1     629.1      +0.0
 ``func``  North ``axi_bvalid``    clk to output                 648.8     648.8      +0.0
-``func``  North ``rst_n``         input to output ``key_ready`` 152.7     152.7      +0.0
+``func``  North ``rst_n``         input to output ``key_ready`` 152.7     152.6      -0.1
 ``func``  South ``mbist_start``   setup before clk              -74.1     -74.2      -0.1
 ``func``  South ``mbist_done``    clk to output                 693.8     693.8      +0.0
+``mbist`` West  ``key_data[103]`` setup before clk              84.4      84.4       +0.0
+``mbist`` West  ``key_data[103]`` hold after clk                167.4     167.4      +0.0
+``mbist`` East  ``res_valid``     clk to output                 611.1     611.0      -0.1
+``mbist`` North ``axi_wdata[0]``  setup before clk              -50.0     -50.0      +0.0
+``mbist`` North ``axi_rdata[0]``  clk to output                 629.1     629.1      +0.0
+``mbist`` North ``rst_n``         input to output ``key_ready`` 152.7     152.6      -0.1
+``mbist`` South ``mbist_start``   setup before clk              -74.1     -74.2      -0.1
+``mbist`` South ``mbist_done``    clk to output                 693.8     693.8      +0.0
 ``shift`` South ``scan_in[0]``    setup before clk              -65.1     -65.1      +0.0
 ``shift`` South ``scan_in[0]``    hold after clk                185.6     185.6      +0.0
 ``shift`` South ``scan_in[15]``   setup before clk              -145.6    -145.6     +0.0
-``shift`` South ``scan_out[0]``   clk to output                 768.0     768.0      +0.0
+``shift`` South ``scan_out[0]``   clk to output                 768.0     767.9      -0.1
 ========= ===== ================= ============================= ========= ========== ========
 
 The same paths at FF, with the earliest clock-to-output delays, are given in
@@ -393,22 +490,36 @@ Mode      Edge  Port              Figure                        Flat (ps) Model 
 ``func``  West  ``key_data[103]`` setup before clk              15.2      15.2       +0.0
 ``func``  West  ``key_data[103]`` hold after clk                160.9     160.9      +0.0
 ``func``  West  ``key_valid``     setup before clk              13.9      13.9       +0.0
-``func``  West  ``key_ready``     clk to output                 363.2     363.2      +0.0
+``func``  West  ``key_ready``     clk to output                 363.2     363.1      -0.1
 ``func``  East  ``res_valid``     clk to output                 325.3     325.3      +0.0
-``func``  East  ``res_action[0]`` clk to output                 302.2     302.2      +0.0
+``func``  East  ``res_action[0]`` clk to output                 302.2     302.1      -0.1
 ``func``  North ``axi_wdata[0]``  setup before clk              -79.1     -79.1      +0.0
 ``func``  North ``axi_wdata[0]``  hold after clk                150.9     150.9      +0.0
 ``func``  North ``axi_awvalid``   setup before clk              -18.6     -18.6      +0.0
 ``func``  North ``axi_rdata[0]``  clk to output                 320.5     320.5      +0.0
 ``func``  North ``axi_bvalid``    clk to output                 328.5     328.5      +0.0
-``func``  North ``rst_n``         input to output ``key_ready`` 73.6      73.6       +0.0
+``func``  North ``rst_n``         input to output ``key_ready`` 73.6      73.5       -0.1
 ``func``  South ``mbist_start``   setup before clk              -67.1     -67.1      +0.0
 ``func``  South ``mbist_done``    clk to output                 371.4     371.4      +0.0
+``mbist`` West  ``key_data[103]`` setup before clk              15.2      15.2       +0.0
+``mbist`` West  ``key_data[103]`` hold after clk                160.9     160.9      +0.0
+``mbist`` East  ``res_valid``     clk to output                 325.3     325.3      +0.0
+``mbist`` North ``axi_wdata[0]``  setup before clk              -79.1     -79.1      +0.0
+``mbist`` North ``axi_rdata[0]``  clk to output                 320.5     320.5      +0.0
+``mbist`` North ``rst_n``         input to output ``key_ready`` 73.6      73.5       -0.1
+``mbist`` South ``mbist_start``   setup before clk              -67.1     -67.1      +0.0
+``mbist`` South ``mbist_done``    clk to output                 371.4     371.4      +0.0
 ``shift`` South ``scan_in[0]``    setup before clk              -61.2     -61.2      +0.0
 ``shift`` South ``scan_in[0]``    hold after clk                130.1     130.1      +0.0
 ``shift`` South ``scan_in[15]``   setup before clk              -110.6    -110.6     +0.0
 ``shift`` South ``scan_out[0]``   clk to output                 383.2     383.2      +0.0
 ========= ===== ================= ============================= ========= ========== ========
+
+Away from 20 ps and 4 fF, the same ``func`` paths were timed once outside
+``make``, each clock-to-output path with both its earliest and its latest
+delay. At SS, with 30 ps at ``clk``, 50 ps at the inputs and 30 fF, the
+models were within 0.7 ps of the flat block. At FF, with 60 ps, 230 ps and
+50 fF, the middle of the widest span of every axis, they were within 0.6 ps.
 
 7.6 Paths through the SRAMs
 ---------------------------
@@ -430,7 +541,4 @@ The hand-off does not yet include the following:
 - A current map of the block for the top's own IR analysis.
 - The line card's bump pitch, which replaces the 50 um assumption of
   section 5.
-- A timing model of ``mbist``, which runs at core clock with the ports of
-  ``func``.
-- Clock-to-output delays for hold at SS (section 7.4).
 - A hold margin inside the block for flat timing at a top (section 2).
