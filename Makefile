@@ -407,3 +407,85 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# ----------------------------------------------------------------------------
+# Boundary harness
+# ----------------------------------------------------------------------------
+
+# The routed block and its Liberty models are timed inside one harness of
+# port registers. MODE_CORNER in a model name stands for each view, such as
+# func_SS. A model given as both early and late is read once.
+HARNESS_BUILD   ?= build/harness
+HARNESS_MODES   ?= func shift
+HARNESS_MODELS  ?= $(HANDOFF_BUILD)
+HARNESS_LATE    ?= $(HARNESS_MODELS)/orchid_pcl_MODE_CORNER.lib
+HARNESS_EARLY   ?= $(HARNESS_LATE)
+HARNESS_CHECKS_SS ?= setup hold
+HARNESS_CHECKS_FF ?= setup hold
+HARNESS_BOUND   ?= 3
+HARNESS_NETLIST := $(HARNESS_BUILD)/orchid_pcl_harness.v
+HARNESS_STA      = FLOW_HOME=$(FLOW_HOME) HARNESS_BUILD=$(HARNESS_BUILD) HARNESS_NETLIST=$(HARNESS_NETLIST) \
+                   BLOCK_NETLIST=$(FINAL_BUILD)/6_final.v BLOCK_SPEF=$(FINAL_BUILD)/6_final.spef sta -no_init -exit
+HARNESS_VIEWS    = $(foreach mode,$(HARNESS_MODES),$(mode)_SS $(mode)_FF)
+
+# Comparison arguments of every view. $(call harness_views,slack folder)
+harness_views = $(foreach mode,$(HARNESS_MODES),$(foreach corner,SS FF, \
+  "$(mode)_$(corner) $(1)/slack_flat_$(mode)_$(corner).txt $(1)/slack_model_$(mode)_$(corner).txt {$(HARNESS_CHECKS_$(corner))}"))
+
+.PHONY: harness harness-check harness-selftest harness-route
+
+$(HARNESS_NETLIST): tests/cases/harness/orchid_pcl_harness.sv checks/harness_synth.tcl
+	@mkdir -p $(HARNESS_BUILD)
+	@[ -f $(FINAL_BUILD)/6_final.v ] || { echo "harness: no $(FINAL_BUILD)/6_final.v"; exit 1; }
+	HARNESS_BUILD=$(HARNESS_BUILD) BLOCK_NETLIST=$(FINAL_BUILD)/6_final.v \
+	  yosys -c checks/harness_synth.tcl > $(HARNESS_BUILD)/synth.log 2>&1 || { tail -20 $(HARNESS_BUILD)/synth.log; exit 1; }
+
+# Two sessions at a time, the flat views of both corners together, then
+# their models. Every session must finish.
+harness: $(HARNESS_NETLIST)
+	@status=0; \
+	for mode in $(HARNESS_MODES); do \
+	  pids=""; \
+	  for corner in SS FF; do \
+	    VIEW=flat MODE=$$mode CORNER=$$corner $(HARNESS_STA) checks/harness_sta.tcl \
+	      > $(HARNESS_BUILD)/flat_$${mode}_$$corner.log 2>&1 & pids="$$pids $$!"; \
+	  done; \
+	  for pid in $$pids; do wait $$pid || status=1; done; \
+	  pids=""; \
+	  for corner in SS FF; do \
+	    late=$$(echo '$(HARNESS_LATE)' | sed "s/MODE_CORNER/$${mode}_$$corner/g"); \
+	    early=$$(echo '$(HARNESS_EARLY)' | sed "s/MODE_CORNER/$${mode}_$$corner/g"); \
+	    VIEW=model MODE=$$mode CORNER=$$corner MODEL_LATE=$$late MODEL_EARLY=$$early $(HARNESS_STA) checks/harness_sta.tcl \
+	      > $(HARNESS_BUILD)/model_$${mode}_$$corner.log 2>&1 & pids="$$pids $$!"; \
+	  done; \
+	  for pid in $$pids; do wait $$pid || status=1; done; \
+	done; \
+	grep -h "^FAIL\|^harness:" $(HARNESS_BUILD)/flat_*.log $(HARNESS_BUILD)/model_*.log; \
+	exit $$status
+
+harness-check: harness
+	@HARNESS_MISSES=$(HARNESS_BUILD)/misses.txt tclsh checks/harness_compare.tcl $(HARNESS_BOUND) \
+	  $(call harness_views,$(HARNESS_BUILD))
+
+# The check must fail on a copy of a model whose constraint arc on one input
+# is 20 ps off, an input whose register passes in the last harness run.
+HARNESS_SELFTEST_VIEW  ?= func_FF
+HARNESS_SELFTEST_CHECK ?= hold
+
+harness-selftest: $(HARNESS_NETLIST)
+	@mode_corner=$(HARNESS_SELFTEST_VIEW); \
+	late=$$(echo '$(HARNESS_LATE)' | sed "s/MODE_CORNER/$$mode_corner/g"); \
+	early=$$(echo '$(HARNESS_EARLY)' | sed "s/MODE_CORNER/$$mode_corner/g"); \
+	if [ $(HARNESS_SELFTEST_CHECK) = setup ]; then model=$$late; other=$$early; else model=$$early; other=$$late; fi; \
+	SELFTEST_VIEW=$$mode_corner SELFTEST_CHECK=$(HARNESS_SELFTEST_CHECK) SELFTEST_MODEL=$$model SELFTEST_OTHER=$$other \
+	  HARNESS_BOUND=$(HARNESS_BOUND) $(subst sta -no_init -exit,,$(HARNESS_STA)) checks/harness_selftest.sh
+
+# Pin access of the LEF abstract. The detailed route takes about half an
+# hour on two threads.
+HARNESS_LEF ?= $(HANDOFF_BUILD)/orchid_pcl.lef
+
+harness-route: $(HARNESS_NETLIST)
+	@FLOW_HOME=$(FLOW_HOME) HARNESS_BUILD=$(HARNESS_BUILD) HARNESS_NETLIST=$(HARNESS_NETLIST) BLOCK_LEF=$(HARNESS_LEF) \
+	  openroad -no_init -threads 2 -exit checks/harness_route.tcl > $(HARNESS_BUILD)/route.log 2>&1; \
+	status=$$?; grep -h "^PASS\|^FAIL\|Total wire length\|Total number of vias\|DRT-0073" $(HARNESS_BUILD)/route.log; \
+	exit $$status
