@@ -167,8 +167,8 @@ if {$view eq "model" && $mode ne "shift"} {
 # outside the block, so every port net of the block's SPEF is written again
 # as the harness net. The port node becomes the harness pin that meets it
 # (the driver of an input, the register of an output, the port for clk),
-# other harness pins join that node through 1 mohm, and coupling goes to
-# ground.
+# other harness pins join that node through 0.001 ohm, and coupling goes
+# to ground.
 if {$view eq "flat"} {
   read_spef -path u_block $::env(BLOCK_SPEF)
 
@@ -234,7 +234,7 @@ if {$view eq "flat"} {
     lappend section $line
     if {$line ne "*END"} continue
 
-    # Keep the nets that connect an input port
+    # Port nets only
     set port ""
     foreach entry $section {
       if {[regexp {^\*P (\S+) [IO]} $entry -> port]} break
@@ -245,6 +245,7 @@ if {$view eq "flat"} {
     }
     lassign [dict get $port_nets $port] net_name harness_pins
     set anchor [lindex $harness_pins 0 1]
+
     # Ground and coupling capacitance, then resistors. A coupling capacitor
     # goes to ground at whichever of its nodes lies on this net.
     set ground {}
