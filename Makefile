@@ -415,18 +415,18 @@ ci:
 # The routed block and its Liberty models are timed inside one harness of
 # port registers. MODE_CORNER in a model name stands for each view, such as
 # func_SS. A model given as both early and late is read once.
-HARNESS_BUILD   ?= build/harness
-HARNESS_MODES   ?= func shift
-HARNESS_MODELS  ?= $(HANDOFF_BUILD)
-HARNESS_LATE    ?= $(HARNESS_MODELS)/orchid_pcl_MODE_CORNER.lib
-HARNESS_EARLY   ?= $(HARNESS_LATE)
+HARNESS_BUILD     ?= build/harness
+HARNESS_MODES     ?= func shift
+HARNESS_MODELS    ?= $(HANDOFF_BUILD)
+HARNESS_LATE      ?= $(HARNESS_MODELS)/orchid_pcl_MODE_CORNER.lib
+HARNESS_EARLY     ?= $(HARNESS_LATE)
 HARNESS_CHECKS_SS ?= setup hold
 HARNESS_CHECKS_FF ?= setup hold
-HARNESS_BOUND   ?= 3
-HARNESS_NETLIST := $(HARNESS_BUILD)/orchid_pcl_harness.v
-HARNESS_STA      = FLOW_HOME=$(FLOW_HOME) HARNESS_BUILD=$(HARNESS_BUILD) HARNESS_NETLIST=$(HARNESS_NETLIST) \
-                   BLOCK_NETLIST=$(FINAL_BUILD)/6_final.v BLOCK_SPEF=$(FINAL_BUILD)/6_final.spef sta -no_init -exit
-HARNESS_VIEWS    = $(foreach mode,$(HARNESS_MODES),$(mode)_SS $(mode)_FF)
+HARNESS_BOUND     ?= 3
+HARNESS_NETLIST   := $(HARNESS_BUILD)/orchid_pcl_harness.v
+HARNESS_ENV        = FLOW_HOME=$(FLOW_HOME) HARNESS_BUILD=$(HARNESS_BUILD) HARNESS_NETLIST=$(HARNESS_NETLIST) \
+                     BLOCK_NETLIST=$(FINAL_BUILD)/6_final.v BLOCK_SPEF=$(FINAL_BUILD)/6_final.spef
+HARNESS_STA        = $(HARNESS_ENV) sta -no_init -exit
 
 # Comparison arguments of every view. $(call harness_views,slack folder)
 harness_views = $(foreach mode,$(HARNESS_MODES),$(foreach corner,SS FF, \
@@ -478,7 +478,7 @@ harness-selftest: $(HARNESS_NETLIST)
 	early=$$(echo '$(HARNESS_EARLY)' | sed "s/MODE_CORNER/$$mode_corner/g"); \
 	if [ $(HARNESS_SELFTEST_CHECK) = setup ]; then model=$$late; other=$$early; else model=$$early; other=$$late; fi; \
 	SELFTEST_VIEW=$$mode_corner SELFTEST_CHECK=$(HARNESS_SELFTEST_CHECK) SELFTEST_MODEL=$$model SELFTEST_OTHER=$$other \
-	  HARNESS_BOUND=$(HARNESS_BOUND) $(subst sta -no_init -exit,,$(HARNESS_STA)) checks/harness_selftest.sh
+	  HARNESS_BOUND=$(HARNESS_BOUND) $(HARNESS_ENV) checks/harness_selftest.sh
 
 # Pin access of the LEF abstract. The detailed route takes about half an
 # hour on two threads.
