@@ -480,12 +480,14 @@ harness-selftest: $(HARNESS_NETLIST)
 	SELFTEST_VIEW=$$mode_corner SELFTEST_CHECK=$(HARNESS_SELFTEST_CHECK) SELFTEST_MODEL=$$model SELFTEST_OTHER=$$other \
 	  HARNESS_BOUND=$(HARNESS_BOUND) $(HARNESS_ENV) checks/harness_selftest.sh
 
-# Pin access of the LEF abstract. The detailed route takes about half an
-# hour on two threads.
+# Pin access of the LEF abstract. The route takes about 25 minutes on two
+# threads.
 HARNESS_LEF ?= $(HANDOFF_BUILD)/orchid_pcl.lef
 
 harness-route: $(HARNESS_NETLIST)
 	@FLOW_HOME=$(FLOW_HOME) HARNESS_BUILD=$(HARNESS_BUILD) HARNESS_NETLIST=$(HARNESS_NETLIST) BLOCK_LEF=$(HARNESS_LEF) \
 	  openroad -no_init -threads 2 -exit checks/harness_route.tcl > $(HARNESS_BUILD)/route.log 2>&1; \
-	status=$$?; grep -h "^PASS\|^FAIL\|Total wire length\|Total number of vias\|DRT-0073" $(HARNESS_BUILD)/route.log; \
+	status=$$?; grep -h "#macroNoAp\|#stdCellPinNoAp" $(HARNESS_BUILD)/route.log; \
+	grep -h "^Total wire length =\|^Total number of vias" $(HARNESS_BUILD)/route.log | tail -2; \
+	grep -h "^PASS\|^FAIL\|DRT-0073" $(HARNESS_BUILD)/route.log; \
 	exit $$status
