@@ -62,6 +62,10 @@ foreach view $views {
   lassign $view name flat_file model_file checks
   set flat  [read_slacks $flat_file]
   set model [read_slacks $model_file]
+  if {[dict size $flat] == 0 || [dict size $model] == 0} {
+    fail "harness:$name not compared"
+    continue
+  }
 
   foreach key [dict keys $model] {
     if {![dict exists $flat $key]} {
