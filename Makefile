@@ -496,16 +496,16 @@ ci:
 # port registers. MODE_CORNER in a model name stands for each view, such as
 # func_SS. A model given as both early and late is read once.
 HARNESS_BUILD     ?= build/harness
-HARNESS_MODES     ?= func shift
+HARNESS_MODES     ?= func mbist shift
 HARNESS_MODELS    ?= $(HANDOFF_BUILD)
-HARNESS_LATE      ?= $(HARNESS_MODELS)/orchid_pcl_MODE_CORNER.lib
-HARNESS_EARLY     ?= $(HARNESS_LATE)
+HARNESS_LATE      ?= $(HARNESS_MODELS)/orchid_pcl_MODE_CORNER_late.lib
+HARNESS_EARLY     ?= $(HARNESS_MODELS)/orchid_pcl_MODE_CORNER_early.lib
 HARNESS_CHECKS_SS ?= setup hold
 HARNESS_CHECKS_FF ?= setup hold
 HARNESS_BOUND     ?= 3
 HARNESS_NETLIST   := $(HARNESS_BUILD)/orchid_pcl_harness.v
 HARNESS_ENV        = FLOW_HOME=$(FLOW_HOME) HARNESS_BUILD=$(HARNESS_BUILD) HARNESS_NETLIST=$(HARNESS_NETLIST) \
-                     BLOCK_NETLIST=$(FINAL_BUILD)/6_final.v BLOCK_SPEF=$(FINAL_BUILD)/6_final.spef
+                     BLOCK_NETLIST=$(HANDOFF_FROM)/6_final.v BLOCK_SPEF=$(HANDOFF_FROM)/6_final.spef
 HARNESS_STA        = $(HARNESS_ENV) sta -no_init -exit
 
 # Comparison arguments of every view. $(call harness_views,slack folder)
@@ -516,8 +516,8 @@ harness_views = $(foreach mode,$(HARNESS_MODES),$(foreach corner,SS FF, \
 
 $(HARNESS_NETLIST): tests/cases/harness/orchid_pcl_harness.sv checks/harness_synth.tcl
 	@mkdir -p $(HARNESS_BUILD)
-	@[ -f $(FINAL_BUILD)/6_final.v ] || { echo "harness: no $(FINAL_BUILD)/6_final.v"; exit 1; }
-	HARNESS_BUILD=$(HARNESS_BUILD) BLOCK_NETLIST=$(FINAL_BUILD)/6_final.v \
+	@[ -f $(HANDOFF_FROM)/6_final.v ] || { echo "harness: no $(HANDOFF_FROM)/6_final.v"; exit 1; }
+	HARNESS_BUILD=$(HARNESS_BUILD) BLOCK_NETLIST=$(HANDOFF_FROM)/6_final.v \
 	  yosys -c checks/harness_synth.tcl > $(HARNESS_BUILD)/synth.log 2>&1 || { tail -20 $(HARNESS_BUILD)/synth.log; exit 1; }
 
 # Two sessions at a time, the flat views of both corners together, then
