@@ -344,17 +344,23 @@ handoff-selftest: handoff
 # may be open, and the record check compares each run with the committed
 # runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-SIGNOFF_JOBS  ?= 7
+
+# Both configurations record into runs/signoff.csv, so with --record they
+# run one after the other. The own checks run beside them.
+SIGNOFF_JOBS ?= 6
+SIGNOFF_1_0   = signoff run signoff/orchid_pcl.toml --out $(SIGNOFF_OUT)/orchid_pcl -j $(SIGNOFF_JOBS) \
+                  -D final=$(FINAL_BUILD) $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT)_orchid_pcl.log 2>&1
+SIGNOFF_ECO   = signoff run signoff/orchid_pcl_eco.toml --out $(SIGNOFF_OUT)/orchid_pcl_eco -j $(SIGNOFF_JOBS) \
+                  -D final=$(ECO_FINAL) $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT)_orchid_pcl_eco.log 2>&1
+OWN_CHECK_RUN = status=0; for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+                exit $$status
 
 signoff: place-check cts-report final-report margin-report handoff
 	@status=0; \
-	$(call side_by_side, \
-	  signoff run signoff/orchid_pcl.toml --out $(SIGNOFF_OUT)/orchid_pcl -j $(SIGNOFF_JOBS) \
-	    -D final=$(FINAL_BUILD) $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT)_orchid_pcl.log 2>&1, \
-	  signoff run signoff/orchid_pcl_eco.toml --out $(SIGNOFF_OUT)/orchid_pcl_eco -j $(SIGNOFF_JOBS) \
-	    -D final=$(ECO_FINAL) $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT)_orchid_pcl_eco.log 2>&1) || status=1; \
-	tail -3 $(SIGNOFF_OUT)_orchid_pcl.log $(SIGNOFF_OUT)_orchid_pcl_eco.log; \
-	for check in $(OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
+	$(if $(filter --record,$(SIGNOFF_FLAGS)), \
+	  $(call side_by_side,$(SIGNOFF_1_0); first=$$?; $(SIGNOFF_ECO) && [ $$first -eq 0 ],$(OWN_CHECK_RUN)), \
+	  $(call side_by_side,$(SIGNOFF_1_0),$(SIGNOFF_ECO),$(OWN_CHECK_RUN))) || status=1; \
+	tail -2 $(SIGNOFF_OUT)_orchid_pcl.log $(SIGNOFF_OUT)_orchid_pcl_eco.log; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
@@ -377,7 +383,7 @@ TT_LIBERTY      = $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SEQ SIM
                     $(firstword $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_TT_nldm_2*))))
 
 OWN_CHECKS := check-skew check-vt-share check-macro-pins check-scan-chains check-scan-shift \
-              check-xprop check-idle-power
+              check-xprop check-idle-power harness-check harness-route
 
 .PHONY: checks checks-selftest $(OWN_CHECKS)
 
