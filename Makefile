@@ -237,7 +237,7 @@ margin-eco: final
 	$(call stage,margin_apply,$(ECO_BUILD)/start.odb $(ECO_BUILD)/changes.txt eco/apply.tcl $(ECO_COMMON), \
 	  $(ECO_BUILD)/5_3_eco.odb,$(NUM_CORES),$(ECO_RUN) -threads $(NUM_CORES) eco/apply.tcl)
 	$(call stage,margin_final,$(ECO_BUILD)/5_3_eco.odb flow/final.tcl $(ECO_COMMON),$(ECO_FINAL)/6_final.spef,, \
-	  FINAL_BUILD=$(ECO_FINAL) FLOW_BUILD=$(ECO_BUILD) $(OPENROAD) flow/final.tcl)
+	  FINAL_BUILD=$(ECO_FINAL) $(ECO_RUN) -threads $(NUM_CORES) flow/final.tcl)
 	$(call stage,margin_gds,$(ECO_FINAL)/6_final.def flow/layout_picture.py,$(ECO_FINAL)/6_final.gds,, \
 	  $(call stream_gds,$(ECO_FINAL)))
 
