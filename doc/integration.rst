@@ -71,13 +71,17 @@ sized for it. The sign-off constraints drive the pin with a
 ``BUFx2_ASAP7_75t_R``, which moves the mean arrival at SS to 458.7 ps. The
 figures above leave that driver out.
 
-The block's hold margin is +3.3 ps at FF in every mode (run 11), timed on the
-block alone with the sign-off constraints. That is small against what a top
-can change at the pin: another edge rate at ``clk`` moves the root buffer's
-delay and the spread of the tree below it, and a top's own parasitic
-reading and derates differ from the block's. The top should time hold inside
-the block flat, from the routed netlist and its SPEF, at FF, before it
-accepts the block, rather than take the margin from the models.
+Release 1.1 leaves at least 10 ps of hold at FF and of setup at SS in every
+mode, timed on the block alone with the sign-off constraints, so that flat
+timing at the top, which can read hold inside a block 4 to 6 ps worse, still
+passes. Release 1.0 had +3.3 ps of hold at FF. The margin ECO of release 1.1
+added 306 hold buffers at the flops that had under 15 ps and moved four cells
+of the setup paths to a faster threshold flavour (run 13). The worst hold
+path left is at the write enable of a rule SRAM, which takes no buffer
+because a macro input may have one gate only, and its figure rests on the
+SRAM's typical view. Another edge rate at ``clk`` moves the root buffer's
+delay and the spread of the tree below it, so the top should still time hold
+inside the block flat, from the routed netlist and its SPEF, at FF.
 
 The control clock is made inside the block by a clock gate that stands beside
 the ``ctl_clk_en`` pin. The top drives ``ctl_clk_en`` from a register on
@@ -541,4 +545,3 @@ The hand-off does not yet include the following:
 - A current map of the block for the top's own IR analysis.
 - The line card's bump pitch, which replaces the 50 um assumption of
   section 5.
-- A hold margin inside the block for flat timing at a top (section 2).

@@ -104,48 +104,46 @@ With them go two documents of the repository: the integration notes, and
 the interface datasheet, whose section 3 holds the MBIST register map. GDS,
 netlist, SPEF and SDC are build results and are not committed.
 
+## Release 1.1
+
+Release 1.1 adds the margin ECO and the table timing models to release 1.0.
+Its work has landed, and its figures come from run 13, which applied the
+ECO to release 1.0's database rebuilt from a clean clone, built the views
+and ran the sign-off command on both configurations with the own checks
+beside them. The release itself waits for one `make signoff NUM_CORES=8
+SIGNOFF_FLAGS=--release` from a clean checkout of its commit, about four
+hours, which is not yet run.
+
+- The margin ECO (`eco/`, `make margin-eco`) works on a copy of release
+  1.0's routed database, whose RTL and scripts stay as they are. It adds 306
+  hold buffers in place of fill cells and moves four cells of the setup
+  paths to a faster flavour, and reroutes only the 612 nets that it
+  touched. `signoff/orchid_pcl_eco.toml` judges it with every limit of
+  release 1.0, a `[frozen]` table against 1.0's routed database and the
+  margin goals, while `signoff/orchid_pcl.toml` still judges release 1.0's
+  database.
+- The Liberty models are tables over the clock's and the input's
+  transition and the load, early and late at each corner, for `func`,
+  `mbist` and `shift`, with `max_transition` and `max_capacitance`
+  (integration notes, section 7.4).
+- The boundary harness (`tests/cases/harness`) times the routed block and
+  its models among port registers, written apart from the generators, and
+  routes every pin of the LEF abstract from them.
+
 ## Status
 
-The block is signed off and released as version 1.0: run 12, one
-`make signoff` with the release bars from a clean checkout of commit
-`90c1104`, ended in SIGNOFF PASS with 30 checks passed (lock, rebuilt,
-goals and record included) and not applicable: frozen (nothing frozen),
-antenna (the kit has none), levels (one flat level) and faults (none
-listed). Every own check of the project passed as well, so nothing stands
-in `signoff/pending`. Closed: the design specification, the interface
+Release 1.0 is signed off (run 12). For release 1.1, run 13 gave SIGNOFF_1_1
+on the ECO's configuration and SIGNOFF_1_0 on release 1.0's, and the own
+checks OWN_CHECKS_1_1. Closed: the design specification, the interface
 datasheet, the design review table, the reference model with its case sets,
 the RTL of every unit at full size with `RULE_STAGES` = 10, the testbench
 with coverage and mutants in CI, the constraints of the three modes, the
-flow from RTL to GDS with its ECO stage, and the hand-off views with the
+flow from RTL to GDS, the margin ECO, and the hand-off views with the
 integration notes.
 
 Open, and known weaknesses:
 
-- Margins are thin: skew over flops and macro clock pins is 75.5 ps at SS
-  against 80 ps (the latest pin is a `collar_sel` register of rule stage
-  6), setup at SS is +5.8 ps in `func` (MBIST element register to the
-  address of tree stage 0's forward SRAM), and hold at FF +3.3 ps. The
-  integration notes ask the top to time hold inside the block flat.
-- The ECO stage swaps thresholds only. A fanout split on the routed
-  database made the detailed router report faults on every kept wire,
-  because the same session had extracted parasitics first (run 11's
-  record, section 7). An ECO that adds cells must time and edit in
-  separate sessions; none has been written since.
-- Two mutants survive the mutants check and are argued in the case README:
-  the DIT clock gate's test enable at 1, whose only effect is clock power
-  in the DIT registers, and the stage-1 inverted cut's index bit 3.
-- The Liberty models give single-value checks at 20 ps of input
-  transition, the latest delays at SS and the earliest at FF, and no
-  `mbist` model and no `max_capacitance`; the boundary comparison shares
-  its figure definition with the generator (integration notes, section 7).
-  The LEF's pin access has not been tried at a top.
-- On the routed database, `drt::check_drc` reads 217 markers that the
-  detailed router (0 violations) and the sign-off routing and DRC checks do
-  not report. All lie on lines 3.99 um apart, seven routing cells, which no
-  part of the floorplan follows (run 12's record, section 7); their cause
-  in the tool is not traced.
-- The sign-off DRC check reads 177 of the die's 882 windows, as it chooses
-  them; the others were not read in runs 11 and 12.
+OPEN_LIST
 
 RTL freeze is declared at commit `f64d6c6` (2026-12-20), the RTL of runs 05
 to 12, with the outline that 52% starting utilization gave: die 410.40 x
@@ -176,10 +174,15 @@ read_slang, Verilator, Icarus Verilog, KLayout and Python 3.
 | `make final` | Scan chains, clock tree, routing, fill and GDS after placement |
 | `make checks` | The project's own checks on the routed build |
 | `make checks-selftest` | Each own check on a bad input of its own, which it must fail |
-| `make handoff` | Hand-off views of the routed database in `build/handoff`, and the boundary paths of the flat block against its timing model |
+| `make handoff` | Hand-off views of the ECO's routed database in `build/handoff`, and the boundary paths of the flat block against its timing models |
 | `make views` | Copies the LEF and Liberty views of `build/handoff` into `views/` |
 | `make handoff-selftest` | The boundary comparison on two bad models, which it must fail |
-| `make signoff` | Everything from a clean checkout to GDS and the hand-off views, then `signoff run` and the own checks (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`; `SIGNOFF_FLAGS=--release` judges the release bars) |
+| `make margin-eco` | The margin ECO of release 1.1 on a copy of release 1.0's routed database, to its final views and GDS in `build/eco/final` |
+| `make margin-report` | Endpoints under +10 ps and the worst paths, before and after the margin ECO, in every mode |
+| `make harness-check` | The boundary harness: the routed block and its Liberty models timed among port registers, compared register by register |
+| `make harness-selftest` | The harness comparison on a model with one wrong arc, which it must fail |
+| `make harness-route` | Routes every signal pin of the LEF abstract from the harness registers |
+| `make signoff` | Everything from a clean checkout: release 1.0's database, the margin ECO and the hand-off views of the ECO's database, then `signoff run` on both configurations and the own checks on the ECO's build (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`; `SIGNOFF_FLAGS=--release` judges the release bars) |
 
 `build/` holds every result. It is not committed. The views in `views/`
 are, and every sign-off run proves them equal to the ones just built.
@@ -191,10 +194,11 @@ are, and every sign-off run proves them equal to the ones just built.
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | Testbench and the SRAM models |
 | `model/` | Reference model and image builder |
-| `tests/cases/` | Generated memory images and key vectors |
+| `tests/cases/` | Generated memory images and key vectors, and the boundary harness |
 | `constraints/` | SDC of each mode |
 | `flow/` | Flow settings and stage scripts |
-| `signoff/` | Sign-off configuration and locked limits; a `pending` list stands here while a miss is open |
+| `eco/` | Margin ECO of release 1.1: plan, edit and report sessions |
+| `signoff/` | Sign-off configurations of release 1.0's database and of the margin ECO, and the locked limits; a `pending` list stands here while a miss is open |
 | `doc/` | Specification, interface datasheet, review table, integration notes |
-| `views/` | LEF abstract and Liberty timing models of the routed block, generated by `make handoff` |
+| `views/` | LEF abstract and Liberty timing models of the ECO's routed block, generated by `make handoff` |
 | `runs/` | Runs table and run records |
