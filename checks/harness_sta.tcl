@@ -405,6 +405,9 @@ set out [open $slacks.part w]
 foreach transition $clock_transitions {
   foreach load $output_loads {
     set_input_transition $transition [get_ports clk]
+    # Arrivals under a generated clock are kept when only the transition at
+    # clk changes, so they are found again.
+    sta::arrivals_invalid
     if {$view eq "flat"} {
       write_port_spef $work/ports_${mode}_${corner}_$load.spef $load
       read_spef $work/ports_${mode}_${corner}_$load.spef
