@@ -393,12 +393,24 @@ foreach register $registers {
 # Slacks
 # ----------------------------------------------------------------------------
 
-proc slack {pin property} {
-  set value [get_property $pin $property]
-  if {$value eq "INF" || $value eq ""} {
+# A register's slack is that of its worst path, searched through the launch
+# register's output or to the capture register's data pin. The slack
+# property of a pin is not used, because OpenSTA finds it from required
+# times that can carry the reconvergence credit of another launch, and the
+# flat block's own registers share up to 60 ps of tree with their captures.
+proc slack {direction pin side} {
+  set anchor [expr {$direction eq "in" ? "-through" : "-to"}]
+  set worst ""
+  foreach end [find_timing_paths $anchor $pin -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
+    set value [sta::time_sta_ui [$end slack]]
+    if {$worst eq "" || $value < $worst} {
+      set worst $value
+    }
+  }
+  if {$worst eq "" || abs($worst) > 1e9} {
     return unconstrained
   }
-  return [format %.2f $value]
+  return [format %.2f $worst]
 }
 
 set out [open $slacks.part w]
@@ -417,7 +429,7 @@ foreach transition $clock_transitions {
     foreach register $registers {
       lassign $register direction name pin
       puts $out [format "%-3s %-3s %-5s %-5s %-15s %-10s %-10s" $transition $load $mode $direction $name \
-        [slack $pin slack_max] [slack $pin slack_min]]
+        [slack $direction $pin max] [slack $direction $pin min]]
     }
   }
 }
