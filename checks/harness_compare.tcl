@@ -35,7 +35,7 @@ proc read_slacks {file} {
     }
     lassign $fields transition load mode direction pin setup hold
     foreach value [list $transition $load $setup $hold] {
-      if {$value ne "unconstrained" && ![string is double -strict $value]} {
+      if {$value ni {unconstrained constant} && ![string is double -strict $value]} {
         fail "harness: unparsed value in $file: $line"
       }
     }
@@ -87,11 +87,19 @@ foreach view $views {
     foreach check $checks {
       set flat_slack  [dict get $flat $key $check]
       set model_slack [dict get $model $key $check]
-      if {$flat_slack eq "unconstrained" && $model_slack eq "unconstrained"} {
+      # A check untimed in both views counts only where the block pin is
+      # held constant in the flat view. The model cannot know the constant.
+      if {$flat_slack eq "constant" && $model_slack in {unconstrained constant}} {
         dict set untimed "$direction $pin $check" 1
         continue
       }
-      if {"unconstrained" in [list $flat_slack $model_slack]} {
+      if {$flat_slack eq "unconstrained" && $model_slack in {unconstrained constant}} {
+        fail "harness:$name $check $direction $pin at clock ${transition} ps, load $load fF is timed in neither view and is not held constant"
+        puts $miss_list "$name $check $direction $pin $transition $load $flat_slack $model_slack untimed"
+        incr misses
+        continue
+      }
+      if {![string is double -strict $flat_slack] || ![string is double -strict $model_slack]} {
         fail "harness:$name $check $direction $pin at clock ${transition} ps, load $load fF is timed in one view only (flat $flat_slack, model $model_slack)"
         puts $miss_list "$name $check $direction $pin $transition $load $flat_slack $model_slack one-view"
         incr misses

@@ -42,7 +42,8 @@ if {$command eq "pick"} {
   foreach name [lsort -dictionary [array names slacks]] {
     set flat_slacks  [dict get $slacks($name) flat]
     set model_slacks [dict get $slacks($name) model]
-    if {"unconstrained" in [concat $flat_slacks $model_slacks] || $name in $through} continue
+    set figures [concat $flat_slacks $model_slacks]
+    if {"unconstrained" in $figures || "constant" in $figures || $name in $through} continue
     set passes 1
     foreach a $flat_slacks b $model_slacks {
       if {abs($a - $b) > $bound} {

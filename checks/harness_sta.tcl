@@ -366,7 +366,9 @@ proc write_port_spef {file load} {
 # ----------------------------------------------------------------------------
 
 # Each register is named by the block pin it launches to or captures from.
-# A launch register drives its pin through one inverter.
+# A launch register drives its pin through one inverter. The inverter's
+# output or the capture register's data pin tells whether the port net is
+# held constant, because the block's hierarchical pin carries no value.
 set registers {}
 foreach pin [get_pins u_block/*] {
   set name [get_name $pin]
@@ -376,10 +378,10 @@ foreach pin [get_pins u_block/*] {
     set inverter [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
     set register_pin [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $inverter -filter "direction == input"]] \
       -filter "direction == output"]
-    lappend registers [list in $name $register_pin]
+    lappend registers [list in $name $register_pin [get_pins -of_objects $inverter -filter "direction == output"]]
   } else {
     set register_pin [get_pins -of_objects $net -filter "direction == input && name == D"]
-    lappend registers [list out $name $register_pin]
+    lappend registers [list out $name $register_pin $register_pin]
     lappend load_nets $net
   }
 }
@@ -427,9 +429,14 @@ foreach transition $clock_transitions {
       set_load $load $load_nets
     }
     foreach register $registers {
-      lassign $register direction name pin
-      puts $out [format "%-3s %-3s %-5s %-5s %-15s %-10s %-10s" $transition $load $mode $direction $name \
-        [slack $direction $pin max] [slack $direction $pin min]]
+      lassign $register direction name pin port_pin
+      # An untimed check at a block pin held constant is written as such, so
+      # that the comparison can tell it from a register that lost its clock.
+      set figures [list [slack $direction $pin max] [slack $direction $pin min]]
+      if {[sta::pin_sim_logic_value $port_pin] in {0 1}} {
+        set figures [lmap figure $figures {string map {unconstrained constant} $figure}]
+      }
+      puts $out [format "%-3s %-3s %-5s %-5s %-15s %-10s %-10s" $transition $load $mode $direction $name {*}$figures]
     }
   }
 }
