@@ -400,10 +400,9 @@ foreach register $registers {
 # property of a pin is not used, because OpenSTA finds it from required
 # times that can carry the reconvergence credit of another launch, and the
 # flat block's own registers share up to 60 ps of tree with their captures.
-proc slack {direction pin side} {
-  set anchor [expr {$direction eq "in" ? "-through" : "-to"}]
+proc worst_slack {ends} {
   set worst ""
-  foreach end [find_timing_paths $anchor $pin -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
+  foreach end $ends {
     set value [sta::time_sta_ui [$end slack]]
     if {$worst eq "" || $value < $worst} {
       set worst $value
@@ -415,7 +414,42 @@ proc slack {direction pin side} {
   return [format %.2f $worst]
 }
 
+# A launch register's paths that pass the block to a capture register are
+# written on a row of their own (through), so that they cannot hide the
+# input's own check. Eight paths of each group leave room for the few
+# capture registers ahead of the first path that ends in the block.
+set capture_pins {}
+foreach register $registers {
+  if {[lindex $register 0] eq "out"} {
+    dict set capture_pins [get_full_name [lindex $register 2]] [lindex $register 2]
+  }
+}
+set path_count 8
+
+proc input_slack {name pin side} {
+  set ends [find_timing_paths -through $pin -path_delay $side -group_path_count $::path_count -endpoint_path_count 1]
+  set block_ends [lmap end $ends {
+    if {[dict exists $::capture_pins [get_full_name [$end pin]]]} continue
+    set end
+  }]
+  if {[llength $block_ends] == 0 && [llength $ends] >= $::path_count} {
+    give_up "no path of $name ends in the block among its $::path_count worst"
+  }
+  return [worst_slack $block_ends]
+}
+
+proc through_slack {pin side} {
+  return [worst_slack [find_timing_paths -through $pin -to [dict values $::capture_pins] -path_delay $side \
+                         -group_path_count 1 -endpoint_path_count 1]]
+}
+
+proc output_slack {pin side} {
+  return [worst_slack [find_timing_paths -to $pin -path_delay $side -group_path_count 1 -endpoint_path_count 1]]
+}
+
 set out [open $slacks.part w]
+set through_registers {}
+set through_found 0
 foreach transition $clock_transitions {
   foreach load $output_loads {
     set_input_transition $transition [get_ports clk]
@@ -428,19 +462,42 @@ foreach transition $clock_transitions {
     } else {
       set_load $load $load_nets
     }
+
+    # Inputs with a path through the block, found once
+    if {!$through_found} {
+      set through_found 1
+      foreach register $registers {
+        lassign $register direction name pin
+        if {$direction eq "in" && ([through_slack $pin max] ne "unconstrained" || [through_slack $pin min] ne "unconstrained")} {
+          lappend through_registers $name
+        }
+      }
+    }
+
     foreach register $registers {
       lassign $register direction name pin port_pin
+      set rows {}
+      if {$direction eq "in"} {
+        lappend rows in [list [input_slack $name $pin max] [input_slack $name $pin min]]
+        if {$name in $through_registers} {
+          lappend rows through [list [through_slack $pin max] [through_slack $pin min]]
+        }
+      } else {
+        lappend rows out [list [output_slack $pin max] [output_slack $pin min]]
+      }
       # An untimed check at a block pin held constant is written as such, so
       # that the comparison can tell it from a register that lost its clock.
-      set figures [list [slack $direction $pin max] [slack $direction $pin min]]
-      if {[sta::pin_sim_logic_value $port_pin] in {0 1}} {
-        set figures [lmap figure $figures {string map {unconstrained constant} $figure}]
+      foreach {row figures} $rows {
+        if {[sta::pin_sim_logic_value $port_pin] in {0 1}} {
+          set figures [lmap figure $figures {string map {unconstrained constant} $figure}]
+        }
+        puts $out [format "%-3s %-3s %-5s %-7s %-15s %-10s %-10s" $transition $load $mode $row $name {*}$figures]
       }
-      puts $out [format "%-3s %-3s %-5s %-5s %-15s %-10s %-10s" $transition $load $mode $direction $name {*}$figures]
     }
   }
 }
 close $out
 file rename -force $slacks.part $slacks
 
-puts "harness:$view:$mode:$corner [llength $registers] registers, [llength $clock_transitions] clock transitions, [llength $output_loads] loads"
+puts "harness:$view:$mode:$corner [llength $registers] registers, [llength $through_registers] with a path through the block,\
+  [llength $clock_transitions] clock transitions, [llength $output_loads] loads"
