@@ -554,7 +554,8 @@ harness-check: harness
 	  $(call harness_views,$(HARNESS_BUILD))
 
 # The check must fail on a copy of a model whose constraint arc on one input
-# is 20 ps off, an input whose register passes in the last harness run.
+# is 20 ps off, an input whose register passes in the last harness run, and
+# on a copy of the flat slacks with one constant register left untimed.
 HARNESS_SELFTEST_VIEW  ?= func_FF
 HARNESS_SELFTEST_CHECK ?= hold
 

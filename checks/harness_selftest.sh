@@ -63,4 +63,20 @@ if HARNESS_MISSES=$work/misses.txt tclsh checks/harness_compare.tcl "$HARNESS_BO
 fi
 grep -qF "$view $check in $pin " "$work/misses.txt" || fail "the comparison failed but did not name $pin"
 grep -F "FAIL harness:$view $check in $pin " "$work/compare.log" | head -1
-echo "PASS harness-selftest: the wrong $check arc of $pin in $view failed the check"
+
+# ----------------------------------------------------------------------------
+# Register that loses its constant
+# ----------------------------------------------------------------------------
+
+# A register untimed in both views passes only on a constant port net, so a
+# flat view that leaves one such register unconstrained must fail.
+held=$(awk '$6 == "constant" { print $5; exit }' "$flat")
+[ -n "$held" ] || fail "no register of $view is held constant, so a lost constant cannot be shown"
+awk -v name="$held" '$5 == name { $6 = "unconstrained"; $7 = "unconstrained" } { print }' "$flat" > "$work/flat_unheld.txt"
+if tclsh checks/harness_compare.tcl "$HARNESS_BOUND" "$view $work/flat_unheld.txt $model $check" > "$work/compare_unheld.log" 2>&1; then
+  fail "a flat view with $held unconstrained and not constant passed"
+fi
+grep -F "timed in neither view" "$work/compare_unheld.log" | grep -qF " $held at clock" \
+  || fail "the comparison failed but did not name $held"
+grep -F "timed in neither view" "$work/compare_unheld.log" | head -1
+echo "PASS harness-selftest: the wrong $check arc of $pin and the unconstrained $held in $view failed the check"
