@@ -408,6 +408,39 @@ The top must also use the models as follows:
 - ``axi_bresp[0]``, ``axi_rresp[0]`` and, outside ``shift``, the
   ``scan_out`` pins are constant and have no delay arc.
 
+Each input pin carries the whole capacitance of its port net inside the
+block as one lumped capacitance. A driver in the top therefore sees that
+capacitance without the wire resistance that shields part of it in the
+block, and the model puts the arrival at the pin later than the flat block
+does. The model's setup slack then comes out smaller and its hold slack
+larger than the block's, by an amount that grows with the port net and
+depends on the top's driver. No Liberty table can carry the port net's
+resistance, so the gap stays in the model. ``make harness-check``, which
+drives every input through an ``INVx2_ASAP7_75t_R``, measured it on release
+1.0's routed database with the release 1.1 models. The inputs whose gap
+exceeded 3 ps in any mode are given in the following table, with each gap as
+model slack less flat slack.
+
+============== ====== ============== ============ ========= =========
+Inputs         Corner Port net       Inputs above Setup gap Hold gap
+                      (fF)           3 ps         (ps)      (ps)
+============== ====== ============== ============ ========= =========
+``key_data``   SS     4.9 to 18.6    8            -10.0     +10.8
+``key_data``   FF     6.3 to 18.7    5            -7.8      +7.2
+``axi_*``      SS     5.1 to 11.9    44           -6.0      +7.0
+``axi_*``      FF     6.1 to 12.0    24           -5.9      +5.7
+``ctl_clk_en`` SS     6.7            1            --        +3.8
+``ctl_clk_en`` FF     6.9            1            -3.4      --
+``scan_en``    SS     8.0            1            --        +3.7
+============== ====== ============== ============ ========= =========
+
+The largest gaps are at ``key_data[4]`` (16.4 fF) and ``key_data[2]``
+(18.6 fF). A top that drives these inputs from a weak cell must take the
+hold gap of the table as margin, or time those ports against the flat block,
+because the model is optimistic for hold there. The ``scan_en`` row comes
+from ``shift``, the only mode that times it. Inputs below 4.8 fF of port net
+stayed within 3 ps.
+
 OpenSTA keeps the arrivals under ``ctl_clk``, a generated clock, when only the
 transition at ``clk`` changes, and they were 10.4 ps stale at SS between 10
 and 80 ps. The generator therefore has every arrival found again
