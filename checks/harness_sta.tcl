@@ -398,8 +398,8 @@ foreach register $registers {
 # A register's slack is that of its worst path, searched through the launch
 # register's output or to the capture register's data pin. The slack
 # property of a pin is not used, because OpenSTA finds it from required
-# times that can carry the reconvergence credit of another launch, and the
-# flat block's own registers share up to 60 ps of tree with their captures.
+# times that can carry the reconvergence credit of the block's own launches,
+# which made it up to 60 ps optimistic in the flat view.
 proc worst_slack {ends} {
   set worst ""
   foreach end $ends {
