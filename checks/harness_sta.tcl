@@ -443,8 +443,22 @@ proc through_slack {pin side} {
                          -group_path_count 1 -endpoint_path_count 1]]
 }
 
-proc output_slack {pin side} {
-  return [worst_slack [find_timing_paths -to $pin -path_delay $side -group_path_count 1 -endpoint_path_count 1]]
+# A capture register keeps the paths launched in the block, because the
+# through rows hold those launched in the harness. The worst 64 paths leave
+# room for the through paths ahead of the first launch in the block.
+set launch_count 64
+
+proc output_slack {name pin side} {
+  set ends [find_timing_paths -to $pin -path_delay $side -group_path_count $::launch_count \
+              -endpoint_path_count $::launch_count]
+  set block_ends [lmap end $ends {
+    if {![string match u_block/* [get_full_name [[[$end path] start_path] pin]]]} continue
+    set end
+  }]
+  if {[llength $block_ends] == 0 && [llength $ends] >= $::launch_count} {
+    give_up "no path to $name starts in the block among its $::launch_count worst"
+  }
+  return [worst_slack $block_ends]
 }
 
 set out [open $slacks.part w]
@@ -483,7 +497,7 @@ foreach transition $clock_transitions {
           lappend rows through [list [through_slack $pin max] [through_slack $pin min]]
         }
       } else {
-        lappend rows out [list [output_slack $pin max] [output_slack $pin min]]
+        lappend rows out [list [output_slack $name $pin max] [output_slack $name $pin min]]
       }
       # An untimed check at a block pin held constant is written as such, so
       # that the comparison can tell it from a register that lost its clock.
