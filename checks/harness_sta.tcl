@@ -366,7 +366,9 @@ proc write_port_spef {file load} {
 # ----------------------------------------------------------------------------
 
 # Each register is named by the block pin it launches to or captures from.
-# A launch register drives its pin through one inverter.
+# A launch register drives its pin through one inverter. The inverter's
+# output or the capture register's data pin tells whether the port net is
+# held constant, because the block's hierarchical pin carries no value.
 set registers {}
 foreach pin [get_pins u_block/*] {
   set name [get_name $pin]
@@ -376,10 +378,10 @@ foreach pin [get_pins u_block/*] {
     set inverter [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
     set register_pin [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $inverter -filter "direction == input"]] \
       -filter "direction == output"]
-    lappend registers [list in $name $register_pin]
+    lappend registers [list in $name $register_pin [get_pins -of_objects $inverter -filter "direction == output"]]
   } else {
     set register_pin [get_pins -of_objects $net -filter "direction == input && name == D"]
-    lappend registers [list out $name $register_pin]
+    lappend registers [list out $name $register_pin $register_pin]
     lappend load_nets $net
   }
 }
@@ -393,32 +395,123 @@ foreach register $registers {
 # Slacks
 # ----------------------------------------------------------------------------
 
-proc slack {pin property} {
-  set value [get_property $pin $property]
-  if {$value eq "INF" || $value eq ""} {
+# A register's slack is that of its worst path, searched through the launch
+# register's output or to the capture register's data pin. The slack
+# property of a pin is not used, because OpenSTA finds it from required
+# times that can carry the reconvergence credit of the block's own launches,
+# which made it up to 60 ps optimistic in the flat view.
+proc worst_slack {ends} {
+  set worst ""
+  foreach end $ends {
+    set value [sta::time_sta_ui [$end slack]]
+    if {$worst eq "" || $value < $worst} {
+      set worst $value
+    }
+  }
+  if {$worst eq "" || abs($worst) > 1e9} {
     return unconstrained
   }
-  return [format %.2f $value]
+  return [format %.2f $worst]
+}
+
+# A launch register's paths that pass the block to a capture register are
+# written on a row of their own (through), so that they cannot hide the
+# input's own check. Eight paths of each group leave room for the few
+# capture registers ahead of the first path that ends in the block.
+set capture_pins {}
+foreach register $registers {
+  if {[lindex $register 0] eq "out"} {
+    dict set capture_pins [get_full_name [lindex $register 2]] [lindex $register 2]
+  }
+}
+set path_count 8
+
+proc input_slack {name pin side} {
+  set ends [find_timing_paths -through $pin -path_delay $side -group_path_count $::path_count -endpoint_path_count 1]
+  set block_ends [lmap end $ends {
+    if {[dict exists $::capture_pins [get_full_name [$end pin]]]} continue
+    set end
+  }]
+  if {[llength $block_ends] == 0 && [llength $ends] >= $::path_count} {
+    give_up "no path of $name ends in the block among its $::path_count worst"
+  }
+  return [worst_slack $block_ends]
+}
+
+proc through_slack {pin side} {
+  return [worst_slack [find_timing_paths -through $pin -to [dict values $::capture_pins] -path_delay $side \
+                         -group_path_count 1 -endpoint_path_count 1]]
+}
+
+# A capture register keeps the paths launched in the block, because the
+# through rows hold those launched in the harness. The worst 64 paths leave
+# room for the through paths ahead of the first launch in the block.
+set launch_count 64
+
+proc output_slack {name pin side} {
+  set ends [find_timing_paths -to $pin -path_delay $side -group_path_count $::launch_count \
+              -endpoint_path_count $::launch_count]
+  set block_ends [lmap end $ends {
+    if {![string match u_block/* [get_full_name [[[$end path] start_path] pin]]]} continue
+    set end
+  }]
+  if {[llength $block_ends] == 0 && [llength $ends] >= $::launch_count} {
+    give_up "no path to $name starts in the block among its $::launch_count worst"
+  }
+  return [worst_slack $block_ends]
 }
 
 set out [open $slacks.part w]
+set through_registers {}
+set through_found 0
 foreach transition $clock_transitions {
   foreach load $output_loads {
     set_input_transition $transition [get_ports clk]
+    # Arrivals under a generated clock are kept when only the transition at
+    # clk changes, so they are found again.
+    sta::arrivals_invalid
     if {$view eq "flat"} {
       write_port_spef $work/ports_${mode}_${corner}_$load.spef $load
       read_spef $work/ports_${mode}_${corner}_$load.spef
     } else {
       set_load $load $load_nets
     }
+
+    # Inputs with a path through the block, found once
+    if {!$through_found} {
+      set through_found 1
+      foreach register $registers {
+        lassign $register direction name pin
+        if {$direction eq "in" && ([through_slack $pin max] ne "unconstrained" || [through_slack $pin min] ne "unconstrained")} {
+          lappend through_registers $name
+        }
+      }
+    }
+
     foreach register $registers {
-      lassign $register direction name pin
-      puts $out [format "%-3s %-3s %-5s %-5s %-15s %-10s %-10s" $transition $load $mode $direction $name \
-        [slack $pin slack_max] [slack $pin slack_min]]
+      lassign $register direction name pin port_pin
+      set rows {}
+      if {$direction eq "in"} {
+        lappend rows in [list [input_slack $name $pin max] [input_slack $name $pin min]]
+        if {$name in $through_registers} {
+          lappend rows through [list [through_slack $pin max] [through_slack $pin min]]
+        }
+      } else {
+        lappend rows out [list [output_slack $name $pin max] [output_slack $name $pin min]]
+      }
+      # An untimed check at a block pin held constant is written as such, so
+      # that the comparison can tell it from a register that lost its clock.
+      foreach {row figures} $rows {
+        if {[sta::pin_sim_logic_value $port_pin] in {0 1}} {
+          set figures [lmap figure $figures {string map {unconstrained constant} $figure}]
+        }
+        puts $out [format "%-3s %-3s %-5s %-7s %-15s %-10s %-10s" $transition $load $mode $row $name {*}$figures]
+      }
     }
   }
 }
 close $out
 file rename -force $slacks.part $slacks
 
-puts "harness:$view:$mode:$corner [llength $registers] registers, [llength $clock_transitions] clock transitions, [llength $output_loads] loads"
+puts "harness:$view:$mode:$corner [llength $registers] registers, [llength $through_registers] with a path through the block,\
+  [llength $clock_transitions] clock transitions, [llength $output_loads] loads"
