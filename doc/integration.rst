@@ -213,22 +213,21 @@ reload the tables and set ``LOOKUP_EN`` afterwards.
 7.1 Files
 ---------
 
-``make handoff`` builds every view from the routed database into
-``build/handoff`` without running the flow again, and ``make signoff`` builds
-them before it runs the sign-off command. The views are given in the following
-table, with their sizes in run 11, and those of the timing models and the
-boundary table as built from release 1.0's routed database.
+``make handoff`` builds every view from the routed database of the margin
+ECO (section 2) into ``build/handoff`` without running the flow again, and
+``make signoff`` builds them before it runs the sign-off command. The views
+are given in the following table, with their sizes in run 13.
 
 ================================ ================================================ =========
 File                             Contents                                         Size
 ================================ ================================================ =========
-``orchid_pcl.gds``               Routed block, SRAMs as empty references          91.6 MB
+``orchid_pcl.gds``               Routed block, SRAMs as empty references          91.9 MB
 ``orchid_pcl.v``                 Scan-inserted netlist of the routed block,       8.3 MB
                                  without fill and tap cells
-``orchid_pcl_slow.spef``         Parasitics for the slow corner                   93.3 MB
-``orchid_pcl_fast.spef``         Parasitics for the fast corner                   93.3 MB
-``orchid_pcl_func.sdc``          Stand-alone constraints of ``func``              134 kB
-``orchid_pcl_mbist.sdc``         Stand-alone constraints of ``mbist``             136 kB
+``orchid_pcl_slow.spef``         Parasitics for the slow corner                   93.6 MB
+``orchid_pcl_fast.spef``         Parasitics for the fast corner                   93.6 MB
+``orchid_pcl_func.sdc``          Stand-alone constraints of ``func``              133 kB
+``orchid_pcl_mbist.sdc``         Stand-alone constraints of ``mbist``             135 kB
 ``orchid_pcl_shift.sdc``         Stand-alone constraints of ``shift``             133 kB
 ``orchid_pcl.lef``               Abstract of the block                            53 kB
 ``orchid_pcl_func_*.lib``        Early and late timing models of ``func`` at SS   439 kB each
@@ -241,16 +240,15 @@ File                             Contents                                       
 
 The LEF and the twelve Liberty models are also kept in ``views/`` of the
 repository. ``make views`` replaces them there from the build, and every
-sign-off run proves that the committed views equal the ones just built. Each
-names its generator in its first lines. Two builds from run 10's database,
-one from run 11's and one in run 12 gave byte-equal views of release 1.0,
-whose models held single values at 20 ps. The ``func`` models at SS of
-section 7.4, built twice from release 1.0's database, came out byte-equal.
-The GDS, netlist, SPEF and SDC are build results and are never committed.
+sign-off run of the ECO's configuration proves that the committed views equal
+the ones just built. Each names its generator in its first lines. The views
+in ``views/`` come from run 13. The LEF is byte-equal to release 1.0's,
+because the ECO changes no pin or outline. The ``func`` models at SS, built
+twice from release 1.0's database, came out byte-equal. The GDS, netlist,
+SPEF and SDC are build results and are never committed.
 
-The six model sessions run three side by side at one thread each. Built from
-release 1.0's routed database, the three SS sessions took 9.6 minutes and the
-three FF sessions 10.0 minutes, 19.7 minutes in all.
+The six model sessions run three side by side at one thread each, and took
+19.7 minutes in all on release 1.0's routed database.
 
 ASAP7 ships one set of extraction rules, so the slow and fast SPEF hold the
 same extraction, and the corners differ by their cell libraries alone.

@@ -32,10 +32,10 @@ Part                                End      Time
 Release 1.0 database to GDS         02:22    2 h 1 min
 ECO plan, nine timing sessions      02:34    8 min
 ECO edits and reroute               03:09    35 min
-Final views and GDS of the ECO      FINAL_END FINAL_TIME
-Before and after timing reports     REPORT_END REPORT_TIME
-Hand-off views and boundary paths   HANDOFF_END HANDOFF_TIME
-Sign-off, both configurations       SIGNOFF_END SIGNOFF_TIME
+Final views and GDS of the ECO      03:18    1 min
+Before and after timing reports     03:24    6 min
+Hand-off views and boundary paths   03:50    26 min
+Sign-off, both configurations       04:51    1 h 34 min
 =================================== ======== ========
 
 2 Plan
@@ -142,14 +142,114 @@ forward SRAM address (+15.3 ps).
 5 Sign-off
 ==========
 
-SIGNOFF_SECTION
+The sign-off command judged both databases. Release 1.0's configuration
+ran from 03:17 to 04:20 at six threads and the ECO's from 03:50 to 04:51 at
+seven, with ``--record``. Both ended in SIGNOFF PASS:
+
+::
+
+    SIGNOFF PASS orchid_pcl: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS orchid_pcl_eco: 30 passed; not applicable: antenna, levels, faults, record
+
+Release 1.0's configuration no longer binds the views, which now come from
+the ECO's database, and its record check passed all 26 figures against the
+rows of run 11. The ECO's configuration passed ``frozen`` (7 of 7),
+``rebuilt`` (13 of 13 views), its six margin goals and every check of
+release 1.0, and wrote its 24 main figures into ``runs/signoff.csv``. The
+figures of the two runs are given in the following table.
+
+=============================== ================== ==================
+Figure                          Release 1.0        ECO
+=============================== ================== ==================
+Setup at SS, ``func``           +5.8 ps            +15.2 ps
+Setup at SS, ``mbist``          +9.3 ps            +15.2 ps
+Setup at SS, ``shift``          +4,564.4 ps        +4,563.5 ps
+Hold at FF, every mode          +3.3 ps            +11.3 ps
+Hold at TT, every mode          +13.7 ps           +21.5 ps
+Cells added, resized, moved     --                 306, 4, 0
+Nets rerouted                   --                 624
+Placed cells                    57,091             57,397
+Wire                            644,388 um         644,720 um
+Vias                            585,728            587,402
+Router and DRC violations       0                  0
+Power at the workload           191.4 mW           191.5 mW
+Static IR drop                  1.84%              1.84%
+Port skew, clock slew at TT     32.6 ps, 37.5 ps   32.6 ps, 37.5 ps
+=============================== ================== ==================
+
+The sign-off command counts 624 rerouted nets where the ECO destroyed the
+wires of 612, so the router moved a few neighbours as well. The own checks
+all passed on the ECO's build: skew 75.5 ps at SS and 58.2 ps at FF over
+flops and macro clock pins, SLVT 8.6% of 57,397 cells, idle power 5.9% of
+full load, 16 chains of at most 709 flops that all shift, at most one gate
+on every macro input, and all 12 control outputs known after reset.
 
 6 Hand-off views and the boundary harness
 =========================================
 
-HANDOFF_SECTION
+``make handoff`` built the views of the ECO's database in 25 minutes, the
+twelve Liberty models in three sessions side by side (integration notes,
+section 7.4). ``make views`` copied the LEF and the models into ``views/``.
+The LEF is byte-equal to release 1.0's, because the ECO moves no pin and no
+outline, and the chain order equals release 1.0's. The boundary comparison
+of ``checks/boundary.tcl`` passed all 52 paths within 0.1 ps. Against the
+same paths on release 1.0's database, the ECO moved ``mbist_start`` setup
+by 6.5 ps at SS and 2.9 ps at FF, through the hold buffer at
+``u_mbist.start_last``, and no other figure by more than 0.5 ps.
+
+The boundary harness (``tests/cases/harness``) timed the ECO's routed block
+and its models among 305 port registers, at clock transitions of 20 and
+60 ps and loads of 4 and 16 fF, in 30 minutes. Its results are given in the
+following table, with each gap as model slack less flat slack.
+
+========= ======== ========== ==================================================
+View      Misses   Worst gap  Where
+========= ======== ========== ==================================================
+func SS   296      +10.8 ps   hold of ``key_data[4]``, 20 ps clock, 4 fF
+func FF   220      -7.8 ps    setup of ``key_data[4]``, 20 ps clock, 4 fF
+mbist SS  296      +10.8 ps   hold of ``key_data[4]``
+mbist FF  220      -7.8 ps    setup of ``key_data[4]``
+shift SS  300      +10.8 ps   hold of ``key_data[4]``
+shift FF  220      -7.8 ps    setup of ``key_data[4]``, 60 ps clock
+========= ======== ========== ==================================================
+
+Every miss is an input whose port wire inside the block carries 4.9 to
+18.6 fF. The model gives that wire as one lumped pin capacitance, so the
+harness inverter drives the model more slowly than the distributed wire of
+the flat block (71.9 against 55.6 ps at ``key_data[4]`` at SS), and the
+model's hold at SS is optimistic by up to 10.8 ps. The AXI4-Lite outputs,
+the readies and the inputs with short port wires agree within 3 ps. The
+check stands failed in ``signoff/pending``.
+
+The route trial of the LEF abstract (``make harness-route``) passed on
+release 1.0's LEF, which is byte-equal to run 13's: all 306 signal pins
+had access points and were routed with 0 violations. It was not run again
+on run 13's build.
 
 7 Not done or not met
 =====================
 
-NOTDONE_SECTION
+The following parts failed, were not met or were not run.
+
+- Run 13 is not one ``make signoff``. Release 1.0's database was built in
+  a clean clone of ``feda62c``, and the ECO, the views and the sign-off
+  runs followed in the same clone on the ECO's branch, stage by stage. The
+  release run of release 1.1, one ``make signoff NUM_CORES=8
+  SIGNOFF_FLAGS=--release`` from a clean checkout of its commit, is not
+  yet run.
+- The first pass of the ECO's final stage wrote release 1.0's database
+  again, because the flow's own ``FLOW_BUILD`` setting came after the
+  ECO's on the command line. The before and after reports gave equal
+  counts, which showed it. The stage now runs in the ECO's session
+  settings (commit ``92a5f4d``), and its stamps and those after it were
+  removed by hand, because a stamp holds the inputs of a stage and not its
+  command.
+- The boundary harness fails with the gaps of section 6, and stands in
+  ``signoff/pending``.
+- The route trial of the LEF abstract was not run on run 13's build.
+- Release 1.0's configuration ran alone from 03:17 and the ECO's from
+  03:50 with ``--record``, while ``make signoff`` starts both together.
+  The own checks ran by hand on the ECO's build.
+- The worst hold path (+11.3 ps at FF) and the worst setup path (+15.3 ps
+  at SS) both end at SRAM pins, so both are estimates on typical-only SRAM
+  views.

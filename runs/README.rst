@@ -37,7 +37,7 @@ Run Stage reached                  Setup WNS    Setup TNS Hold WNS  Overflow  DR
     sign-off run, SIGNOFF PASS                            (FF)
 12  Clean checkout to GDS, views,  +5.8 ps      0         +3.3 ps   0         0         57,091     55.3%     12_release_1_0
     release bars, SIGNOFF PASS                            (FF)
-13  Margin ECO on release 1.0's    +15.2 ps     0         +11.3 ps  0         0         57,397     55.4%     13_margin_eco
-    database, views, sign-off of                          (FF)
-    both configurations
+13  Margin ECO on release 1.0's    +15.2 ps     0         +11.3 ps  0         0         57,397     55.3%     13_margin_eco
+    database, views, SIGNOFF PASS                         (FF)
+    on both configurations
 === ============================== ============ ========= ========= ========= ========= ========== ========= ================

@@ -12,54 +12,57 @@ stages after it.
 
 ![Routed layout](doc/layout.png)
 
-The routed block with the outlines of its 23 macros, drawn by
-`flow/layout_picture.py` in runs 11 and 12, whose pictures are byte-equal.
+The routed block of the margin ECO with the outlines of its 23 macros, drawn
+by `flow/layout_picture.py` in run 13.
 
 ## Targets and measured results
 
 The table gives each target of the requirements against the newest figure,
-with the run that made it. Every figure comes from run 12 in `runs/`, the
-release 1.0 run: one `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release`
-from a fresh clone of commit `90c1104` into an empty build folder. It built
-the block and the hand-off views, its whole `signoff run --release` ended
-in SIGNOFF PASS with nothing open, and its own checks all passed. Each
-figure equals run 11's, the run of record whose `runs/signoff.csv` the
-sign-off command's `record` check binds every later run to.
+with the run that made it. The figures come from run 13 in `runs/`, which
+applied the margin ECO of release 1.1 (commit `92a5f4d`) to release 1.0's
+database, rebuilt from a clean clone of commit `feda62c`, and ran the sign-off command on the ECO's database,
+with SIGNOFF PASS, and the own checks on its build. The boundary harness misses its bound, and its route trial ran on
+release 1.0's views. Setup and hold give release 1.0's figures (run 12)
+beside them.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 1 key per cycle, 595 Mpps or more | 1.000 keys per cycle, 1,060 Mpps | run 12, `signoff` bench, test=workload |
-| Latency, key accepted to result | 18 + 2N = 38 cycles at N = 10 | 36 cycles | run 12, `signoff` bench |
-| MBIST, whole run at core clock | 6,000 cycles | 2,564 cycles | run 12, `signoff` bench |
-| Testbench on RTL | every run passes | 14 of 14 items, 11 runs | run 12, `signoff` bench |
-| Testbench on the synthesized and routed netlists | every run, random and all-ones starts | 22 of 22 items | run 12, `signoff` gatesim |
-| Line and branch coverage | 90% | 99.4% lines, 99.3% branches | run 12, `signoff` coverage |
-| Mutants caught | the check's bars | 93.3% of all (28 of 30), 100% in control (20 of 20), 2 survivors argued in the case README | run 12, `signoff` mutants |
-| Equivalence, RTL against netlists | pass | pass (scan_en at 0) | run 12, `signoff` equiv, rtl |
-| Setup, every mode, SS | 0 ps | +5.8 ps (func), +9.3 ps (mbist), +4,564.4 ps (shift) | run 12, `signoff` slack |
-| Hold, every mode and corner | 0 ps | +3.3 ps (func, mbist and shift at FF) | run 12, `signoff` slack |
-| Slew, capacitance, fanout | Liberty's and the SDC's | pass | run 12, `signoff` electrical |
-| Clock tree | built, port skew 47 ps, clock-pin slew 60 ps at TT | port skew 32.6 ps, slew 37.5 ps | run 12, `signoff` clocks |
-| Skew, flops and macro clock pins | 80 ps | 75.5 ps SS, 58.3 ps FF | run 12, `checks/skew.tcl` |
-| Outline, fixed at RTL freeze | 410.40 x 205.20 um | 84,214.08 um2 | run 12, `signoff` goals |
-| Routing | no overflow, no violation | overflow 0, 0 violations, 644,388 um | run 12, `signoff` routing |
-| Static IR drop per rail | 3% | 1.84% (12.9 mV), fed under assumed 16 um bump pads at 50 um a rail | run 12, `signoff` ir |
-| DRC | no rule beyond a stock block's | 0 markers beyond the stock rules, in the 177 of 882 windows that the check read | run 12, `signoff` drc |
-| LVS | every pin on its net | passes | run 12, `signoff` lvs |
-| Power at the workload | recorded | 191.4 mW, 144.7 mW of it in macros | run 12, `signoff` power |
-| SLVT share of cells | 32% | 8.7% | run 12, `checks/vt_share.tcl` |
-| Idle cell power against full load | 15% | 5.9% (1.43 against 24.11 mW) | run 12, `checks/idle_power.tcl` |
-| Scan chains | 16 of at most 800 flops | 16 of at most 709, every chain shifts | run 12, `checks/scan_chains.py`, `checks/scan_shift.py` |
-| Test logic on macro pins | one gate on inputs, none after read data | at most one gate on every input of the 23 macros, none after read data | run 12, `checks/macro_pins.py` |
-| Control outputs known after reset | no X | all 12 known, scan_out included | run 12, `checks/xprop.sh` |
-| Size, structure, crossings | pass | pass (45,016 cells after synthesis, buffers and ties aside, against a ceiling of 100,000) | run 12, `signoff` |
-| Hand-off views | committed views equal the built ones | LEF and 4 Liberty models equal, boundary paths within 0.1 ps of the flat block | run 12, `make handoff`, `signoff` rebuilt |
+| Throughput | 1 key per cycle, 595 Mpps or more | 1.000 keys per cycle, 1,060 Mpps | run 13, `signoff` bench, test=workload |
+| Latency, key accepted to result | 18 + 2N = 38 cycles at N = 10 | 36 cycles | run 13, `signoff` bench |
+| MBIST, whole run at core clock | 6,000 cycles | 2,564 cycles | run 13, `signoff` bench |
+| Testbench on RTL | every run passes | 14 of 14 items, 11 runs | run 13, `signoff` bench |
+| Testbench on the synthesized and routed netlists | every run, random and all-ones starts | 22 of 22 items | run 13, `signoff` gatesim |
+| Line and branch coverage | 90% | 99.4% lines, 99.3% branches | run 13, `signoff` coverage |
+| Mutants caught | the check's bars | 93.3% of all (28 of 30), 100% in control (20 of 20), 2 survivors argued in the case README | run 13, `signoff` mutants |
+| Equivalence, RTL against netlists | pass | pass (scan_en at 0) | run 13, `signoff` equiv, rtl |
+| Setup, every mode, SS | 0 ps, and +10 ps for release 1.1 | +15.2 ps (func), +15.2 ps (mbist), +4,563.5 ps (shift), against +5.8, +9.3 and +4,564.4 ps in release 1.0 | run 13, `signoff` slack and goals |
+| Hold, every mode and corner | 0 ps, and +10 ps at FF for release 1.1 | +11.3 ps (func, mbist and shift at FF), against +3.3 ps in release 1.0 | run 13, `signoff` slack and goals |
+| Slew, capacitance, fanout | Liberty's and the SDC's | pass | run 13, `signoff` electrical |
+| Clock tree | built, port skew 47 ps, clock-pin slew 60 ps at TT | port skew 32.6 ps, slew 37.5 ps | run 13, `signoff` clocks |
+| Skew, flops and macro clock pins | 80 ps | 75.5 ps SS, 58.2 ps FF | run 13, `checks/skew.tcl` |
+| Outline, fixed at RTL freeze | 410.40 x 205.20 um | 84,214.08 um2 | run 13, `signoff` goals |
+| Routing | no overflow, no violation | overflow 0, 0 violations, 644,720 um | run 13, `signoff` routing |
+| Static IR drop per rail | 3% | 1.84% (12.9 mV), fed under assumed 16 um bump pads at 50 um a rail | run 13, `signoff` ir |
+| DRC | no rule beyond a stock block's | 0 markers beyond the stock rules, in the 177 of 882 windows that the check read | run 13, `signoff` drc |
+| LVS | every pin on its net | passes | run 13, `signoff` lvs |
+| Power at the workload | recorded | 191.5 mW, 144.7 mW of it in macros | run 13, `signoff` power |
+| SLVT share of cells | 32% | 8.6% | run 13, `checks/vt_share.tcl` |
+| Idle cell power against full load | 15% | 5.9% (1.43 against 24.13 mW) | run 13, `checks/idle_power.tcl` |
+| Scan chains | 16 of at most 800 flops | 16 of at most 709, every chain shifts | run 13, `checks/scan_chains.py`, `checks/scan_shift.py` |
+| Test logic on macro pins | one gate on inputs, none after read data | at most one gate on every input of the 23 macros, none after read data | run 13, `checks/macro_pins.py` |
+| Control outputs known after reset | no X | all 12 known, scan_out included | run 13, `checks/xprop.sh` |
+| Size, structure, crossings | pass | pass (45,016 cells after synthesis, buffers and ties aside, against a ceiling of 100,000) | run 13, `signoff` |
+| Frozen design of the ECO | only swaps and buffers, nothing moved | 306 cells added, 4 resized, 0 moved, 624 nets rerouted | run 13, `signoff` frozen |
+| Hand-off views | committed views equal the built ones | LEF and 12 Liberty models equal, boundary paths within 0.1 ps of the flat block | run 13, `make handoff`, `signoff` rebuilt |
+| Timing models against the flat block in a harness | 3 ps at every port register | not met: up to +10.8 ps of hold at SS and -7.8 ps of setup at FF on inputs with long port wires (296 gaps at SS in func), listed in `signoff/pending` | run 13, `make harness-check` |
+| Pin access of the LEF abstract | every pin routed, no violation | 306 of 306 pins routed, 0 violations, on release 1.0's LEF, byte-equal to run 13's | `make harness-route` on release 1.0's views |
 
 ### Size
 
 The synthesized netlist has 49,895 cells (45,016 with buffers and ties
-aside), and the routed block has 57,091, the rest coming from timing
-repair, the clock tree and hold buffers. The specification estimates about
+aside), and release 1.0's routed block has 57,091, the rest coming from
+timing repair, the clock tree and hold buffers. The margin ECO adds 306 hold
+buffers, for 57,397. The specification estimates about
 50,000 cells with 21 macros at the planned eight rule stages, and accepts 6
 to 10 stages. `RULE_STAGES` is 10, because ten stages came nearest the
 estimate at the first synthesis (run 01: 36,686 cells at eight stages,
@@ -75,10 +78,10 @@ and from all ones. Two of them exercise MBIST: `mbist_fault` runs March C-
 over all 23 macros with a fault planted in turn in a tree, a rule and the
 DIT macro, and `mbist_traffic` starts it from the pin in mid-traffic and
 checks that keys over the cleared tables read only the DIT. All 22 items
-passed in runs 11 and 12. The scan shift script (`checks/scan_shift.py`)
+passed in runs 11, 12 and 13. The scan shift script (`checks/scan_shift.py`)
 shifts a pattern through each of the 16 chains of the routed netlist in
-Icarus, with the cells' own models, and every chain shifted in runs 11 and
-12.
+Icarus, with the cells' own models, and every chain shifted in runs 11, 12
+and 13.
 
 ## Release 1.0
 
@@ -97,7 +100,7 @@ SHA-256 digests in run 12's record:
 - SPEF for the slow and the fast corner
 - a stand-alone SDC for each of `func`, `mbist` and `shift`
 - the LEF abstract and Liberty models of `func` and `shift` at SS and FF,
-  also committed in `views/`
+  committed in `views/` at that commit
 - the chain order of the 16 scan chains
 
 With them go two documents of the repository: the integration notes, and
@@ -107,12 +110,13 @@ netlist, SPEF and SDC are build results and are not committed.
 ## Release 1.1
 
 Release 1.1 adds the margin ECO and the table timing models to release 1.0.
-Its work has landed, and its figures come from run 13, which applied the
-ECO to release 1.0's database rebuilt from a clean clone, built the views
-and ran the sign-off command on both configurations with the own checks
-beside them. The release itself waits for one `make signoff NUM_CORES=8
-SIGNOFF_FLAGS=--release` from a clean checkout of its commit, about four
-hours, which is not yet run.
+Its work so far has landed, and its figures come from run 13, which
+applied the ECO to release 1.0's database rebuilt from a clean clone, built
+the views and ran the sign-off command on both configurations with the own
+checks beside them. The release itself waits for the boundary harness to
+meet its bound and for one `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release`
+from a clean checkout of its commit, about four hours, which is not yet
+run.
 
 - The margin ECO (`eco/`, `make margin-eco`) works on a copy of release
   1.0's routed database, whose RTL and scripts stay as they are. It adds 306
@@ -132,18 +136,46 @@ hours, which is not yet run.
 
 ## Status
 
-Release 1.0 is signed off (run 12). For release 1.1, run 13 gave SIGNOFF_1_1
-on the ECO's configuration and SIGNOFF_1_0 on release 1.0's, and the own
-checks OWN_CHECKS_1_1. Closed: the design specification, the interface
+Release 1.0 is signed off (run 12). For release 1.1, run 13 gave SIGNOFF
+PASS on the ECO's configuration (30 checks passed, frozen, rebuilt and the
+margin goals among them) and on release 1.0's (29 passed), and every own
+check passed on the ECO's build but the boundary harness, which stands in
+`signoff/pending`. Closed: the design specification, the interface
 datasheet, the design review table, the reference model with its case sets,
 the RTL of every unit at full size with `RULE_STAGES` = 10, the testbench
 with coverage and mutants in CI, the constraints of the three modes, the
-flow from RTL to GDS, the margin ECO, and the hand-off views with the
-integration notes.
+flow from RTL to GDS, the margin ECO with hold and setup above +10 ps in
+every mode, and the hand-off views with the integration notes.
 
 Open, and known weaknesses:
 
-OPEN_LIST
+- Release 1.1 has no release run yet: one `make signoff NUM_CORES=8
+  SIGNOFF_FLAGS=--release` from a clean checkout of its commit, with
+  nothing open, about four hours.
+- The Liberty models miss the boundary harness's bound of 3 ps on inputs
+  whose port wire inside the block is long (4.9 to 18.6 fF). The model
+  gives that wire as one lumped pin capacitance, so a top's driver is
+  slower into the model than into the wire: hold at SS is up to 10.8 ps
+  optimistic at `key_data[4]`, and setup at FF up to 7.8 ps pessimistic
+  (run 13's record, section 6). The integration notes ask the top to take
+  the gap as margin or to time those ports flat.
+- Skew over flops and macro clock pins is 75.5 ps at SS against 80 ps (the
+  latest pin is a `collar_sel` register of rule stage 6).
+- The worst hold (+11.3 ps at FF) and setup (+15.2 ps at SS) paths end at
+  SRAM pins, whose views are typical only, so both are estimates. A macro
+  input takes no hold buffer, because it may have one gate only.
+- Two mutants survive the mutants check and are argued in the case README:
+  the DIT clock gate's test enable at 1, whose only effect is clock power
+  in the DIT registers, and the stage-1 inverted cut's index bit 3.
+- On release 1.0's routed database, `drt::check_drc` reads 217 markers that
+  the detailed router (0 violations) and the sign-off routing and DRC
+  checks do not report. All lie on lines 3.99 um apart, seven routing
+  cells, which no part of the floorplan follows (run 12's record, section
+  7); their cause in the tool is not traced.
+- The sign-off DRC check reads 177 of the die's 882 windows, as it chooses
+  them; the others were not read in runs 11 to 13.
+- The ECO's detailed route walks the whole die in its first pass, 20 of its
+  29 minutes at eight threads, however few nets it reroutes.
 
 RTL freeze is declared at commit `f64d6c6` (2026-12-20), the RTL of runs 05
 to 12, with the outline that 52% starting utilization gave: die 410.40 x
