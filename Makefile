@@ -232,7 +232,7 @@ margin-eco: final
 	@mkdir -p $(ECO_BUILD)/logs
 	$(call stage,margin_copy,$(FINAL_BUILD)/6_final.odb,$(ECO_BUILD)/start.odb,, \
 	  cp $(FINAL_BUILD)/6_final.odb $(ECO_BUILD)/start.odb)
-	$(call stage,margin_plan,$(ECO_BUILD)/start.odb $(FINAL_BUILD)/6_final.spef eco/session.tcl eco/plan.tcl \
+	$(call stage,margin_plan,$(ECO_BUILD)/start.odb $(FINAL_BUILD)/6_final.spef eco/session.tcl eco/plan.tcl flow/eco_lib.tcl \
 	  $(ECO_COMMON),$(ECO_BUILD)/changes.txt,$(NUM_CORES),$(margin_plan))
 	$(call stage,margin_apply,$(ECO_BUILD)/start.odb $(ECO_BUILD)/changes.txt eco/apply.tcl $(ECO_COMMON), \
 	  $(ECO_BUILD)/5_3_eco.odb,$(NUM_CORES),$(ECO_RUN) -threads $(NUM_CORES) eco/apply.tcl)

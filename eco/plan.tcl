@@ -37,17 +37,9 @@ proc endpoint_pin {path} {
 # ----------------------------------------------------------------------------
 
 # On each path under the target, the cell with the longest delay that has a
-# faster flavour moves to it. Hold buffers and registers stay as they are.
-proc faster_master {master} {
-  if {![regexp {^(.*_ASAP7_75t_)(L|R|SL)$} [$master getName] -> stem flavour]} {
-    return ""
-  }
-  set next [dict get {R L L SL SL ""} $flavour]
-  if {$next eq ""} {
-    return ""
-  }
-  return [[ord::get_db] findMaster $stem$next]
-}
+# faster flavour (flow/eco_lib.tcl) moves to it. Hold buffers and registers
+# stay as they are.
+source flow/eco_lib.tcl
 
 proc swap_setup_paths {target} {
   set swapped 0

@@ -250,6 +250,11 @@ The following parts failed, were not met or were not run.
 - Release 1.0's configuration ran alone from 03:17 and the ECO's from
   03:50 with ``--record``, while ``make signoff`` starts both together.
   The own checks ran by hand on the ECO's build.
+- The plan sessions' own stage reports read a worst setup slack of
+  -1,073.1 ps at SS (-5,625.6 ps in ``shift``) with no failing endpoint,
+  after the session has read the slack of every register data pin. Their
+  path reports, the report sessions and the sign-off command read +15.2 ps.
+  The cause in the tool was not traced.
 - The worst hold path (+11.3 ps at FF) and the worst setup path (+15.3 ps
   at SS) both end at SRAM pins, so both are estimates on typical-only SRAM
   views.
