@@ -115,7 +115,7 @@ applied the ECO to release 1.0's database rebuilt from a clean clone, built
 the views and ran the sign-off command on both configurations with the own
 checks beside them. The release itself waits for the boundary harness to
 meet its bound and for one `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release`
-from a clean checkout of its commit, about four hours, which is not yet
+from a clean checkout of its commit, about four and a half hours, which is not yet
 run.
 
 - The margin ECO (`eco/`, `make margin-eco`) works on a copy of release
@@ -151,7 +151,7 @@ Open, and known weaknesses:
 
 - Release 1.1 has no release run yet: one `make signoff NUM_CORES=8
   SIGNOFF_FLAGS=--release` from a clean checkout of its commit, with
-  nothing open, about four hours.
+  nothing open, about four and a half hours.
 - The Liberty models miss the boundary harness's bound of 3 ps on inputs
   whose port wire inside the block is long (4.9 to 18.6 fF). The model
   gives that wire as one lumped pin capacitance, so a top's driver is
