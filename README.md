@@ -115,8 +115,8 @@ applied the ECO to release 1.0's database rebuilt from a clean clone, built
 the views and ran the sign-off command on both configurations with the own
 checks beside them. The release itself waits for the boundary harness to
 meet its bound and for one `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release`
-from a clean checkout of its commit, about four and a half hours, which is not yet
-run.
+from a clean checkout of its commit, about four and a half hours, which
+is not yet run.
 
 - The margin ECO (`eco/`, `make margin-eco`) works on a copy of release
   1.0's routed database, whose RTL and scripts stay as they are. It adds 306
