@@ -200,8 +200,15 @@ ECO_RUN     = ECO_BUILD=$(ECO_BUILD) FLOW_BUILD=$(ECO_BUILD) openroad -no_init -
 
 # The plan sessions run one after another, each on the changes so far:
 # setup swaps at SS, hold buffers at FF, then setup again at SS.
+# ECO_PORTS=yes first puts buffers at the input ports with long wires (func
+# at SS), the change planned against the boundary harness's miss. It has not
+# been run yet, so it is off by default. The stage stamp holds the inputs of
+# a stage and not its command: remove the margin stamps when switching it.
+ECO_PORTS ?= no
 define margin_plan
 rm -f $(ECO_BUILD)/changes.txt $(ECO_BUILD)/setup_*.txt && \
+$(if $(filter yes,$(ECO_PORTS)),STEP=ports MODE=func CORNER=SS DB=$(ECO_BUILD)/start.odb SPEF=$(FINAL_BUILD)/6_final.spef \
+  $(ECO_RUN) -threads $(NUM_CORES) eco/plan.tcl > $(ECO_BUILD)/logs/plan_ports_func.log 2>&1 && )\
 for step in setup hold recover; do \
   corner=SS; [ $$step = hold ] && corner=FF; \
   for mode in $(REPORT_MODES); do \

@@ -3,7 +3,7 @@
 # Margin ECO on the routed database of release 1.0
 # ----------------------------------------------------------------------------
 
-# The session makes the planned swaps and hold buffers on the routed
+# The session makes the planned swaps, hold buffers and port buffers on the routed
 # database and reroutes only the nets that they touch. It extracts nothing,
 # because extraction drops the router's patches from the database.
 source flow/settings.tcl
@@ -28,6 +28,7 @@ global_route -start_incremental
 # ----------------------------------------------------------------------------
 
 set swaps   0
+set ports   0
 set buffers {}
 set touched {}
 set in [open $eco_dir/changes.txt]
@@ -43,8 +44,21 @@ foreach line [split [read $in] \n] {
       set pin [get_pins $target]
       set sink [sta::sta_to_db_inst [get_cells -of_objects $pin]]
       lappend touched [[[$sink findITerm [regsub {^.*/} $target ""]] getNet] getName]
-      lappend buffers [list [hold_buffer $pin $master $name] $sink]
+      lassign [$sink getLocation] x y
+      lappend buffers [list [hold_buffer $pin $master $name] $x $y [$sink getName]]
       lappend touched ${name}_net
+    }
+    port {
+      # The buffer goes to the core's edge next to the port's pin.
+      set bterm [$block findBTerm $target]
+      lappend touched [[$bterm getNet] getName]
+      set box  [$bterm getBBox]
+      set core [$block getCoreArea]
+      set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}]
+      set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]
+      lappend buffers [list [port_buffer $target $master $name] $x $y "port $target"]
+      lappend touched ${name}_net
+      incr ports
     }
     default {
       error "eco: unknown change '$line'"
@@ -104,13 +118,12 @@ proc best_gap {x y width} {
 
 set removed {}
 set refilled 0
-foreach pair $buffers {
-  lassign $pair buffer sink
+foreach entry $buffers {
+  lassign $entry buffer x y sink
   set width [[$buffer getMaster] getWidth]
-  lassign [$sink getLocation] x y
   set gap [best_gap $x $y $width]
   if {$gap eq ""} {
-    error "eco: no fill run near [$sink getName] for [$buffer getName]"
+    error "eco: no fill run near $sink for [$buffer getName]"
   }
   lassign $gap cost row_y first count
   set fills [dict get $fill_by_row $row_y]
@@ -138,7 +151,7 @@ foreach pair $buffers {
     incr refilled
   }
   puts [format "eco: %s (%s) at %.3f %.3f, %.3f um from %s" [$buffer getName] [[$buffer getMaster] getName] \
-    [expr {double($start) / $dbu}] [expr {double($row_y) / $dbu}] [expr {double($cost) / $dbu}] [$sink getName]]
+    [expr {double($start) / $dbu}] [expr {double($row_y) / $dbu}] [expr {double($cost) / $dbu}] $sink]
 }
 global_connect
 check_placement -verbose
@@ -159,7 +172,8 @@ check_antennas -report_file [stage_report eco_antennas.txt]
 
 set out [open $eco_dir/eco_cells.txt w]
 puts $out "# swaps $swaps"
-puts $out "# buffers [llength $buffers]"
+puts $out "# buffers [expr {[llength $buffers] - $ports}]"
+puts $out "# ports $ports"
 puts $out "# rerouted [llength [lsort -unique $touched]]"
 puts $out "# removed [llength $removed]"
 puts $out "# refilled $refilled"
@@ -170,7 +184,8 @@ foreach name $removed {
   puts $out "removed $name"
 }
 close $out
-puts "eco: $swaps swaps, [llength $buffers] hold buffers, [llength $removed] fill cells removed,\
+puts "eco: $swaps swaps, [expr {[llength $buffers] - $ports}] hold buffers, $ports port buffers,\
+  [llength $removed] fill cells removed,\
   $refilled refilled, [llength [lsort -unique $touched]] nets rerouted"
 
 write_db $eco_dir/5_3_eco.odb

@@ -3,8 +3,9 @@
 # Setup swaps and hold buffers of the margin ECO
 # ----------------------------------------------------------------------------
 
-# One session for each step, mode and corner, in the order that
-# eco/Makefile.mk gives. STEP is setup (SS), hold (FF) or recover (SS).
+# One session for each step, mode and corner, in the order that the
+# Makefile gives. STEP is ports (func at SS), setup (SS), hold (FF) or
+# recover (SS).
 source eco/session.tcl
 
 set step $::env(STEP)
@@ -19,6 +20,17 @@ set hold_masters {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB
 
 # Delay at SS of a buffer added for hold, as a multiple of its delay at FF
 set slow_factor 3.0
+
+# An input port whose net inside the block carries more wire than this, in
+# fF, gets a buffer at its pin. A timing model gives the port's net as one
+# lumped pin capacitance, which a top's driver sees as a slower load than
+# the distributed wire: in run 13's boundary harness, every input with 4.9
+# fF of port wire or more differed from the flat block by over 3 ps, and
+# every input with less agreed within 3 ps.
+set port_wire_limit 2.0
+
+# Buffers at the ports, by the capacitance that they drive, in fF
+set port_masters {8.0 BUFx2_ASAP7_75t_R 1e6 BUFx4f_ASAP7_75t_R}
 
 proc slack_ps {pin side} {
   set slack [get_property $pin slack_$side]
@@ -92,6 +104,33 @@ proc swap_setup_paths {target} {
 # ----------------------------------------------------------------------------
 
 switch $step {
+  ports {
+    set index 0
+    set clock_ports {}
+    foreach clock [all_clocks] {
+      foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+      }
+    }
+    foreach bterm [lsort -command {apply {{a b} {string compare -dictionary [$a getName] [$b getName]}}} \
+                     [$block getBTerms]] {
+      if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+      set port [$bterm getName]
+      if {$port in $clock_ports} continue
+      set net  [get_nets [[$bterm getNet] getName]]
+      set wire [expr {[$net wire_capacitance [sta::cmd_scene] max] * 1e15}]
+      set load [expr {[$net capacitance [sta::cmd_scene] max] * 1e15}]
+      if {$wire <= $port_wire_limit} continue
+      foreach {limit master} $port_masters {
+        if {$load <= $limit} break
+      }
+      add_change [list port $port $master eco_port_$index]
+      puts [format "eco: port %s, %.2f fF of wire, %.2f fF in all, %s" $port $wire $load $master]
+      incr index
+    }
+    puts "eco: $index input ports buffered at their pins"
+  }
+
   setup - recover {
     set swapped [swap_setup_paths $setup_target]
 

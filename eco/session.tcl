@@ -28,9 +28,10 @@ read_sdc constraints/$mode.sdc
 # Change list
 # ----------------------------------------------------------------------------
 
-# Each line is 'swap instance master' or 'hold pin master buffer'. A hold
-# line puts one buffer in front of one endpoint pin, alone on a net of its
-# own.
+# Each line is 'swap instance master', 'hold pin master buffer' or 'port
+# input master buffer'. A hold line puts one buffer in front of one endpoint
+# pin, alone on a net of its own. A port line puts one buffer between an
+# input port and all that its net drives.
 proc read_changes {} {
   set lines {}
   if {[file exists $::changes]} {
@@ -53,6 +54,9 @@ proc apply_change {line} {
     }
     hold {
       hold_buffer [get_pins $target] $master $name
+    }
+    port {
+      port_buffer $target $master $name
     }
     default {
       error "eco: unknown change '$line'"

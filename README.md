@@ -158,7 +158,14 @@ Open, and known weaknesses:
   slower into the model than into the wire: hold at SS is up to 10.8 ps
   optimistic at `key_data[4]`, and setup at FF up to 7.8 ps pessimistic
   (run 13's record, section 6). The integration notes ask the top to take
-  the gap as margin or to time those ports flat.
+  the gap as margin or to time those ports flat. The fix at its cause is
+  written but has not been run: `make margin-eco ECO_PORTS=yes` puts a
+  buffer at the pin of every input (clock aside) whose port net carries
+  over 2 fF of wire, in place of fill cells at the core's edge, so that
+  the port's net inside the block is a short stub to one buffer input
+  (`eco/plan.tcl`, step `ports`). It is off by default, so that release
+  1.1's ECO stays as run 13 built it; its effect on the harness, on the
+  input paths' setup and on the sign-off is unknown until a run.
 - Skew over flops and macro clock pins is 75.5 ps at SS against 80 ps (the
   latest pin is a `collar_sel` register of rule stage 6).
 - The worst hold (+11.3 ps at FF) and setup (+15.2 ps at SS) paths end at
