@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # buffer.tcl
-# Hold buffer in front of one endpoint pin
+# Hold buffer in front of one endpoint pin, and buffer at an input port
 # ----------------------------------------------------------------------------
 
 # insert_buffer appends a counter to the names that it is given, so the
@@ -27,11 +27,5 @@ proc port_buffer {port master name} {
   if {![llength $loads]} {
     error "eco: input port $port drives no pin"
   }
-  set inst [insert_buffer -buffer_cell [get_lib_cells */$master] -load_pins $loads -buffer_name $name \
-              -net_name ${name}_net]
-  set inst [sta::sta_to_db_inst $inst]
-  set out  [[$inst findITerm Y] getNet]
-  $inst rename $name
-  $out rename ${name}_net
-  return $inst
+  return [hold_buffer $loads $master $name]
 }
