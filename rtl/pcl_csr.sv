@@ -74,6 +74,8 @@ module pcl_csr import pcl_pkg::*; (
   logic        write_mapped;
   logic        ctrl_write;
   logic        lookup_refused;
+  logic        ctrl_refused;
+  logic        ctrl_fire;
   logic        target_valid;
   logic        commit_write;
   logic        commit_refused;
@@ -115,8 +117,12 @@ module pcl_csr import pcl_pkg::*; (
                         (write_addr == ADDR_UPD_ADDR) | (write_addr == ADDR_COMMIT);
 
   // CTRL byte 0
+  // A refused write changes nothing, MBIST_START included, so that a write
+  // refused at the edge where a run ends cannot start another run.
   assign ctrl_write     = write_ctrl & write_strb[0];
-  assign lookup_refused = ctrl_write & write_data[0] & !write_data[1] & mbist_busy;
+  assign lookup_refused = ctrl_write & write_data[0] & mbist_busy;
+  assign ctrl_refused   = lookup_refused | (ctrl_write & core_reset);
+  assign ctrl_fire      = write_fire & ctrl_write & !ctrl_refused;
 
   // Commit
   assign target_valid   = (upd_target <= 5'h06) | ((upd_target >= RULE_FIRST) & (upd_target < RULE_END));
@@ -124,7 +130,7 @@ module pcl_csr import pcl_pkg::*; (
   assign commit_refused = !target_valid | mbist_busy | core_reset;
   assign commit_fire    = write_fire & commit_write & !commit_refused;
 
-  assign write_error = !write_mapped | (commit_write & commit_refused) | lookup_refused;
+  assign write_error = !write_mapped | (commit_write & commit_refused) | ctrl_refused;
 
   // ----------------------------------------------------------------------------
   // Write channels and update state
@@ -198,9 +204,9 @@ module pcl_csr import pcl_pkg::*; (
       end
 
       // CTRL pulses
-      mbist_req  <= write_fire & ctrl_write & write_data[1];
-      lookup_set <= write_fire & ctrl_write & !write_data[1] & write_data[0] & !mbist_busy;
-      lookup_clr <= write_fire & ctrl_write & !write_data[1] & !write_data[0];
+      mbist_req  <= ctrl_fire & write_data[1];
+      lookup_set <= ctrl_fire & !write_data[1] & write_data[0];
+      lookup_clr <= ctrl_fire & !write_data[1] & !write_data[0];
     end
   end
 

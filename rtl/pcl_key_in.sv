@@ -37,6 +37,8 @@ module pcl_key_in
 );
 
   logic             accept;
+  logic             set_last;
+  logic             set_edge;
   logic             key_clk_en;
   logic             valid_q;
   logic             bubble_q;
@@ -53,11 +55,20 @@ module pcl_key_in
     core_rst_q <= !rst_n;
   end
 
+  // The set pulse lasts two core cycles, so only its first edge acts, and a
+  // core reset at that edge wins. The sampler is not reset, so the second
+  // edge cannot set the enable again after such a reset.
+  always_ff @(posedge clk) begin
+    set_last <= lookup_set;
+  end
+
+  assign set_edge = lookup_set && !set_last;
+
   always_ff @(posedge clk) begin
     if (!rst_n || mbist_busy) begin
       lookup_en <= 1'b0;
     end
-    else if (lookup_set) begin
+    else if (set_edge) begin
       lookup_en <= 1'b1;
     end
     else if (lookup_clr) begin
