@@ -89,7 +89,7 @@ if {$view eq "flat"} {
   }
   if {$mode eq "mbist"} {
     set collar_select [get_cells -filter "ref_name =~ *DF*" {u_mbist.test_sel* *.collar_sel*}]
-    set_case_analysis 1 [get_pins -of_objects $collar_select -filter "direction == output"]
+    set_case_analysis 0 [get_pins -of_objects $collar_select -filter "name == QN"]
   }
   if {$mode eq "shift"} {
     set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == SE"]

@@ -142,7 +142,7 @@ if {$mode eq "mbist" && $view eq "flat"} {
   if {[llength $collar_select] == 0} {
     give_up "no collar select registers"
   }
-  set_case_analysis 1 [get_pins -of_objects $collar_select -filter "direction == output"]
+  set_case_analysis 0 [get_pins -of_objects $collar_select -filter "name == QN"]
 }
 
 # The model's arcs are written against clk while the block's AXI registers

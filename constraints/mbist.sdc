@@ -13,8 +13,9 @@ set_case_analysis 0 [get_ports scan_en]
 
 # The collar select and its copy beside each macro hold every SRAM input on
 # its test side for the whole run, so the functional paths into the SRAMs are
-# not timed in this mode. Each register drives its stored value on QN.
+# not timed in this mode. Each register drives the complement of its stored
+# value on QN, so a select of 1 is a 0 there.
 set collar_select [get_cells -filter "ref_name =~ *DF*" {u_mbist.test_sel* *.collar_sel*}]
-set_case_analysis 1 [get_pins -of_objects $collar_select -filter "direction == output"]
+set_case_analysis 0 [get_pins -of_objects $collar_select -filter "name == QN"]
 
 source constraints/ports.tcl
