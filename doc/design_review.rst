@@ -122,7 +122,7 @@ named as a testbench run (``bench: test=NAME``), a flow stage
      - Medium
      - Each rail is fed at points on the M9 straps at an assumed bump pitch
        of 50 um, stated in the integration notes, section 5. The limit stays the
-       requirement's 3% for this flat block (design specification, section
+       specification's 3% for this flat block (design specification, section
        9.3).
      - ``signoff: ir``. Runs 05 to 11: 1.84% at most (runs 10 and 11), fed under
        16 um bump pads at 50 um a rail (run 03, with single points and a thinner mesh:

@@ -150,15 +150,15 @@ offset by half a pitch in both directions and the whole array centred on the
 die. This gives 32 bumps for each rail. Each rail is fed at every point of its
 own M9 straps under its pads, spaced one strap width apart. Under this
 assumption the static drop of run 11 was 1.84% (12.9 mV) on the worse rail,
-against the requirement's 3%. If the top places its bumps differently or
+against the specification's 3%. If the top places its bumps differently or
 feeds the block more sparsely, the block's drop must be analysed again with
 the real feed points, which ``flow/bump_sources.py`` generates from the bump
 pitch, pad size and array origin.
 
-The requirement's 3% of static drop per rail is the whole share of this flat
+The specification's 3% of static drop per rail is the whole share of this flat
 block, from its M9 straps to its cells and macro pins. The drop in the top's
 own grid and bumps adds to it, so the top must budget that drop separately.
-The sign-off analysis adds the requirement's figure for each macro (75 mW
+The sign-off analysis adds the specification's figure for each macro (75 mW
 for the 23 macros) to the macros' own power from their Liberty views at the
 workload's activity, which was 144.7 mW of the block's 191.4 mW in run 11.
 
@@ -169,7 +169,7 @@ workload's activity, which was 144.7 mW of the block's 191.4 mW in run 11.
 --------
 
 The block has 16 scan chains, from ``scan_in[15:0]`` to ``scan_out[15:0]``,
-of 708 or 709 flops each (11,339 in all), against the requirement's 800. Shift
+of 708 or 709 flops each (11,339 in all), against the specification's 800. Shift
 runs with ``scan_en`` at 1 and ``clk`` at 10 ns (100 MHz), and ``scan_en``
 also opens every clock gate. Each ``scan_out`` is gated by ``scan_en``, so it
 is low in ``func`` and ``mbist``. Every scan flop has only an inverted
@@ -201,7 +201,7 @@ that the flop holds, or to ``scan_out[N]``. A value shifted in reaches
 MBIST is started by a rising edge on ``mbist_start`` or by a register write,
 and reports on ``mbist_done`` and ``mbist_fail``. It runs March C- on all 23
 macros in parallel at core clock, 2,564 cycles in run 11 against the
-requirement's 6,000. The register map, with the control, status and fail mask
+specification's 6,000. The register map, with the control, status and fail mask
 registers, is given in the Orchid-PCL interface datasheet, section 3.1
 (Register map), and the MBIST sequence and the bits of the fail mask in
 section 3.4 (MBIST). A run leaves every table cleared, so software must
@@ -295,11 +295,13 @@ The sign-off command picks its own reference register at each corner, so its
 port slacks may differ from those of these files by the few ps between the
 two registers.
 
-In ``shift`` the SDC holds ``scan_en`` at 1. OpenSTA passes no clock edge
-through an ICG whose test enable is held at 1, so a top that times shift in
-OpenSTA with this file finds the gated registers without a clock. The shift
-model of section 7.4 holds the scan enables of the flops and scan-out gates at
-1 instead, and leaves the clock gates' test enables free.
+In ``shift`` the SDC holds the scan enables of the flops and the scan-out
+gates at 1, not the ``scan_en`` port. OpenSTA passes no clock edge through an
+ICG whose test enable is held at 1, so the clock gates' test enables are left
+free, and every register keeps its clock. In ``mbist`` the SDC holds each
+collar select register at 0 on its QN output, which is a select of 1, so the
+collar test paths into every macro are timed and the functional SRAM input
+paths are not.
 
 7.4 Timing models
 -----------------

@@ -90,7 +90,7 @@ a core reset drops it (section 5). A key accepted at edge 0 gives its result in
 the cycle that follows edge L, where the latency L is 16 + 2 x N cycles (36 at
 N = 10). The action stage samples it at edge L + 1. L is the same for every key,
 whatever its direction through the tree and whatever updates are in flight.
-The requirement's bound is 18 + 2 x N cycles (38 at N = 10).
+The specification's bound is 18 + 2 x N cycles (38 at N = 10).
 
 ``res_tag``, ``res_hit``, ``res_action`` and ``res_index`` are meaningful only
 while ``res_valid`` is high.
@@ -125,13 +125,14 @@ Port             Dir Width Function
 ================ === ===== ========================================================
 
 The write address and write data channels are accepted independently, each
-holding one transfer. A write takes effect at the control edge at which both
-are held and no write response is outstanding, and its response is presented
-from the next control cycle until ``axi_bready``. A read is accepted while no
-read response is outstanding, and its data is presented from the next control
-cycle until ``axi_rready``. The read and write channels are independent. All
-readies depend combinationally only on ``ctl_rst_n`` and internal registers,
-never on a valid of the same interface.
+holding one transfer. A write takes effect at the first control edge after both
+its address and its data have been accepted at which no earlier write response
+is outstanding. W in section 3.1 and F in section 3.3 are this edge. The
+response is presented from the next control cycle until ``axi_bready``. A read
+is accepted while no read response is outstanding, and its data is presented
+from the next control cycle until ``axi_rready``. The read and write channels
+are independent. All readies depend combinationally only on ``ctl_rst_n`` and
+internal registers, never on a valid of the same interface.
 
 While an update is busy (``STATUS.UPD_BUSY``), ``axi_awready`` and
 ``axi_wready`` are low, so every write waits. Reads are served.
@@ -149,8 +150,9 @@ Port            Dir Width Function
 ``scan_in``     in  16    Scan chain inputs
 ``scan_out``    out 16    Scan chain outputs. Tied low in the RTL, driven by the
                           chains after scan insertion
-``mbist_start`` in  1     A rising edge (sampled 0 then 1 at two ``clk`` edges)
-                          requests an MBIST run
+``mbist_start`` in  1     A rising edge requests an MBIST run (section 3.4). An
+                          edge whose sample of 1 falls at a ``clk`` edge with
+                          ``rst_n`` low is ignored
 ``mbist_done``  out 1     The last MBIST run has finished. Cleared when a
                           request is taken (the run is then pending) and by
                           ``rst_n``
@@ -170,7 +172,8 @@ given in the following table. Bits not listed read 0 and ignore writes.
 ======= =============== ====== ==================================================
 Offset  Name            Access Contents
 ======= =============== ====== ==================================================
-0x00    ``ID``          RO     0x4F50_01NN, NN = ``RULE_STAGES``
+0x00    ``ID``          RO     0x4F50_01NN, NN is ``RULE_STAGES`` as a hex byte
+                               (0x4F50_010A at N = 10)
 0x04    ``CTRL``        RW     [0] ``LOOKUP_EN``, [1] ``MBIST_START`` (write 1,
                                reads 0)
 0x08    ``STATUS``      RO     [0] ``UPD_BUSY``, [1] ``UPD_ABORTED`` (cleared by
@@ -196,8 +199,14 @@ and changes nothing. Reads of unmapped offsets return 0.
 ``ctl_rst_n`` resets ``UPD_TARGET``, ``UPD_ADDR``, ``UPD_ABORTED`` and the
 interface state. The staging words ``DATA0`` to ``DATA7`` have no reset.
 ``LOOKUP_EN`` lives in the core domain (section 5) and is not changed by
-``ctl_rst_n``. A ``CTRL`` write performed at control edge W sets or clears it
-at core edge W + 1, so a key can be accepted from edge W + 2. The MBIST results live in the core domain too.
+``ctl_rst_n``. A ``CTRL`` write at control edge W that is not refused
+(section 4) sets or clears it at core edge W + 1, so a key can be accepted
+from edge W + 2. If ``rst_n`` is sampled low at W + 1, the reset takes
+precedence and the write has no effect. The MBIST results live in the core
+domain too.
+
+A read returns every bit, those of the core domain included, as it stands in
+the core cycle that ends with the control edge that accepts the read.
 
 3.2 Update targets
 ------------------
@@ -223,12 +232,12 @@ Software writes ``DATA0`` to ``DATA7`` (only those that the target takes),
 refused with ``SLVERR``, and changes nothing, when the target code is
 undefined, when an MBIST run is pending or running, or when the core is in
 reset (``STATUS.CORE_RESET``). Otherwise it returns ``OKAY`` and sets
-``UPD_BUSY`` at the control edge that accepts it.
+``UPD_BUSY`` at the control edge at which it takes effect.
 
 The core then injects one write bubble: ``key_ready`` is low for one cycle and
-the bubble enters the pipeline in the place of a key. For a commit accepted at
-control edge F, ``key_ready`` is low in the cycle between core edges F + 1 and
-F + 2, and the bubble enters at edge F + 2. The word is written into
+the bubble enters the pipeline in the place of a key. For a commit that takes
+effect at control edge F, ``key_ready`` is low in the cycle between core edges
+F + 1 and F + 2, and the bubble enters at edge F + 2. The word is written into
 the target memory when the bubble passes it, in both tree copies for a tree
 target. Every key accepted before the bubble is classified with the old word,
 and every key accepted after it with the new word, in both flows.
@@ -243,18 +252,24 @@ held after a control reset until the bubble has left.
 
 A core reset while ``UPD_BUSY`` is set drops the bubble, so the update may be
 half applied. ``UPD_BUSY`` then clears and ``UPD_ABORTED`` is set. Software
-answers by repeating the update. A core reset of one cycle is enough to abort:
-the core holds its reset indication until the control domain has sampled it.
+answers by repeating the update. ``STATUS.CORE_RESET`` is 1 at a control edge
+when ``rst_n`` is sampled low at that edge or at the core edge before it, so a
+core reset of one cycle is enough to abort.
+
+A control reset clears ``UPD_ABORTED``, so after a control reset software
+repeats the last update if a core reset may have met it.
 
 3.4 MBIST
 ---------
 
 A run is requested by writing 1 to ``CTRL.MBIST_START`` or by a rising edge
-on ``mbist_start``. A request while a run is pending or running is ignored,
-and the ``CTRL`` write that makes it returns ``OKAY``.
-The run is pending from the request until any update in flight has finished
-and the pipeline holds no key. It then runs March C- on every macro in
-parallel at core clock, with solid backgrounds:
+on ``mbist_start``. A request is taken at the ``clk`` edge that samples
+``mbist_start`` at 1 after a 0, or at core edge W + 1 after a ``CTRL`` write at
+control edge W. A request while a run is pending or running is ignored, and
+the ``CTRL`` write that makes it returns ``OKAY`` unless it also sets
+``LOOKUP_EN`` (section 4). The run is pending from the request until any
+update in flight has finished and the pipeline holds no key. It then runs
+March C- on every macro in parallel at core clock, with solid backgrounds:
 up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0).
 ``STATUS.MBIST_BUSY`` is set while the run is pending or running.
 
@@ -265,7 +280,7 @@ stays clear until software sets it again after reloading the tables.
 At the end ``mbist_done`` and ``STATUS.MBIST_DONE`` are set, ``MBIST_FAIL``
 holds one sticky flag for each macro that gave a wrong read, and
 ``mbist_fail`` and ``STATUS.MBIST_FAIL`` are their OR. The flags are cleared
-when a run starts and by ``rst_n``. The bits of ``MBIST_FAIL`` are given in the
+when a request is taken, so a pending run reads 0, and by ``rst_n``. The bits of ``MBIST_FAIL`` are given in the
 following table.
 
 ============ ===================================
@@ -277,9 +292,10 @@ Bits         Macro
 13 to 12+N   Rule stage 1 to N
 ============ ===================================
 
-A whole run, from the request to ``mbist_done``, takes 2,565 cycles with an
-idle pipeline, and at most 2,609 when it waits for an update and for keys in
-flight, against the requirement's 6,000.
+A whole run, from the edge that takes the request to the edge that sets
+``mbist_done``, takes 2,564 cycles with an idle pipeline, and at most 2,608
+when it waits for an update and for keys in flight, against the specification's
+6,000.
 
 4 Ordering rules
 ================
@@ -287,32 +303,33 @@ flight, against the requirement's 6,000.
 Where two requests meet on one address or resource, the outcome is given in
 the following table.
 
-=============================================== ================================================
-Case                                            Outcome
-=============================================== ================================================
-Key and update on the same memory word          Keys accepted before the bubble see the old
-                                                word, keys after it the new word, in both flows
-Commit while ``UPD_BUSY``                       Cannot happen: the write waits until busy falls
-Commit during MBIST, pending or running         ``SLVERR``, nothing changes
-Commit while the core is in reset               ``SLVERR``, nothing changes
-Write setting ``LOOKUP_EN`` during MBIST,       ``SLVERR``, ``LOOKUP_EN`` stays clear, and a
-pending or running                              ``MBIST_START`` bit in the same write is ignored
-One write setting ``LOOKUP_EN`` and             MBIST starts, ``LOOKUP_EN`` stays clear,
-``MBIST_START`` with MBIST idle                 ``OKAY``
-MBIST request while an update is in flight      The run waits until the update has finished
-MBIST request at the edge that accepts a        The commit is applied first, then the run
-commit
-MBIST request during traffic                    ``key_ready`` falls at once, keys in flight
-                                                complete, then the run starts
-AXI read and write in the same control cycle    Both are served. The read returns the value
-                                                from before the write
-AXI read of ``STATUS`` with ``UPD_ABORTED`` set Returns 1, and the bit reads 0 afterwards
-                                                unless another abort is seen
-Write response back-pressure                    The next write waits until ``axi_bready``
-                                                takes the response
-Read response back-pressure                     The next read waits until ``axi_rready``
-                                                takes the data
-=============================================== ================================================
+================================================================= ================================================
+Case                                                              Outcome
+================================================================= ================================================
+Key and update on the same memory word                            Keys accepted before the bubble see the old
+                                                                  word, keys after it the new word, in both flows
+Commit while ``UPD_BUSY``                                         Cannot happen: the write waits until busy falls
+Commit during MBIST, pending or running                           ``SLVERR``, nothing changes
+Commit while the core is in reset (``STATUS.CORE_RESET``)         ``SLVERR``, nothing changes
+``CTRL`` write while the core is in reset (``STATUS.CORE_RESET``) ``SLVERR`` when byte 0 is strobed, nothing
+                                                                  changes
+Write setting ``LOOKUP_EN`` during MBIST, pending or running      ``SLVERR``, ``LOOKUP_EN`` stays clear, and an
+                                                                  ``MBIST_START`` bit in the same write is ignored
+One write setting ``LOOKUP_EN`` and ``MBIST_START``, MBIST idle   MBIST starts, ``LOOKUP_EN`` stays clear,
+                                                                  ``OKAY``
+MBIST request while an update is in flight                        The run waits until the update has finished
+MBIST request at the edge that accepts a commit                   The commit is applied first, then the run
+MBIST request during traffic                                      ``key_ready`` falls at once, keys in flight
+                                                                  complete, then the run starts
+AXI read and write in the same control cycle                      Both are served. The read returns the value
+                                                                  from before the write
+AXI read of ``STATUS`` with ``UPD_ABORTED`` set                   Returns 1, and the bit reads 0 afterwards
+                                                                  unless another abort is seen
+Write response back-pressure                                      The next write waits until ``axi_bready``
+                                                                  takes the response
+Read response back-pressure                                       The next read waits until ``axi_rready``
+                                                                  takes the data
+================================================================= ================================================
 
 5 Resets
 ========
@@ -332,7 +349,8 @@ Reset           Effect
 ``ctl_rst_n``   Every AXI ready and valid is low in every cycle in which
                 ``ctl_rst_n`` is low, and the register map is reset. The core keeps
                 classifying: ``LOOKUP_EN``, the keys in flight, a bubble in flight
-                and its update-in-flight flag are not affected
+                and its update-in-flight flag are not affected. ``UPD_BUSY``
+                stays set until the bubble has left
 =============== ==================================================================
 
 After ``rst_n`` rises, ``LOOKUP_EN`` is clear, so ``key_ready`` stays low until

@@ -238,7 +238,7 @@ Rule stage j registers its word                                15 + 2j
 Result register of rule stage N                                16 + 2N
 ============================================================== ===============
 
-The latency is 16 + 2 x N cycles (36 at N = 10), within the requirement's bound
+The latency is 16 + 2 x N cycles (36 at N = 10), within the specification's bound
 of 18 + 2 x N. The two spare cycles are left for a feed or return register
 that timing may need.
 
@@ -286,24 +286,24 @@ into it. Read data goes straight
 to the functional word registers, and the MBIST comparators read those
 registers, so no test logic follows the read data.
 
-The length of a run is derived in the following table, at N = 10.
+The length of a run, from the edge that takes the request to the edge that
+sets ``mbist_done``, is derived in the following table, at N = 10.
 
 ============================================================ ===============
 Part                                                          Cycles
 ============================================================ ===============
 Six March elements, 10 operations a word over 256 words      2,560
-Request to first operation, and last read to ``mbist_done``  5
-(compare at the word register two cycles after the read)
-Run with an idle pipeline                                    2,565
-Pending wait during traffic (an update in flight, at most    at most 44
-24 + 2N = 44, or keys in flight, at most 16 + 2N = 36)
-Whole run, worst case                                        2,609
-Requirement's limit                                          6,000
+Request edge to the first operation                          1
+Last read to ``mbist_done`` (compare two cycles after it)    3
+Run with an idle pipeline                                    2,564
+Pending wait, update in flight (24 + 2N) or keys (16 + 2N)   at most 44
+Whole run, worst case                                        2,608
+Specification's limit                                        6,000
 ============================================================ ===============
 
 The run leaves every table cleared. Lookup enable stays clear until software
 sets it, and a write that sets ``LOOKUP_EN`` while a run is pending or running
-gets ``SLVERR`` (interface datasheet, section 4).
+gets ``SLVERR`` and changes nothing (interface datasheet, section 4).
 
 6 Clocks, resets and modes
 ==========================
@@ -345,8 +345,10 @@ Mode       Clocks                 Held by case analysis
 ``func``   ``clk``, ``ctl_clk``   ``scan_en`` at 0
 ``mbist``  ``clk``, ``ctl_clk``   ``scan_en`` at 0, and every collar select on the
                                   test side
-``shift``  ``clk`` at 10 ns       ``scan_en`` at 1, which opens every clock gate
-                                  through its test enable
+``shift``  ``clk`` at 10 ns       The scan enables of the flops and the scan-out
+                                  gates at 1. The clock gates' test enables stay
+                                  free, because OpenSTA passes no clock through a
+                                  gate whose test enable is a constant
 ========== ====================== ==================================================
 
 In ``shift`` the control gate is open, so the control registers are clocked
@@ -374,7 +376,7 @@ Item                                                    ps
 ====================================================== ===========
 Core period                                             943
 ``rst_n`` input delay (the specification's maximum)     -300
-``key_ready`` output delay (the requirement's)          -380
+``key_ready`` output delay (the specification's)          -380
 Setup uncertainty                                       -28
 Left for ``rst_n`` to ``key_ready``, derated            235
 ====================================================== ===========
@@ -390,7 +392,7 @@ control period, as given in the following table.
 Item                                                    ps
 ====================================================== ===========
 Control period                                          1,886
-AXI output delay (the requirement's)                    -940
+AXI output delay (the specification's)                    -940
 Setup uncertainty                                       -28
 Left for the ``ctl_rst_n`` input delay and the path     918
 Kept for the path (a buffer, one gate and up to         -318
@@ -730,11 +732,11 @@ The setup budgets above keep 30 ps for local skew, and the hold budget keeps
 13 ps at FF.
 
 The latency is 16 + 2N cycles, counted edge by edge in section 4.2, against
-the requirement's 18 + 2N. The two spare cycles are kept for a feed or return
+the specification's 18 + 2N. The two spare cycles are kept for a feed or return
 bus register that placement may need. Each one spent moves the later edges of
 sections 4.2 and 4.3 by one.
 
-The requirement's 3% per rail is the whole share of this flat block. It
+The specification's 3% per rail is the whole share of this flat block. It
 covers the drop from the feed points through the M9 and M8 mesh and the lower
 grid to every cell and macro pin, and is not divided further inside the
 block.
