@@ -46,15 +46,13 @@ foreach command {set_input_delay set_output_delay set_driving_cell set_load} {
   rename sdc_$command $command
 }
 
-# Shift holds scan_en at 1. OpenSTA passes no clock edge through an ICG
-# whose test enable is held at 1, which leaves every gated register without
-# a clock (11,306 of 11,362 sinks in run 10). The constant is put on the
-# flops' scan enables and the scan-out gates instead, and the clock gates'
-# test enables stay free.
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-  set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == SE"]
-  set_case_analysis 1 [get_pins scan_out_gate_*/B]
+# Every register must take a clock from the delivered SDC, which in shift
+# holds the flops' scan enables, not the clock gates'.
+utl::teeStringBegin
+set clocked [check_setup -unclocked -verbose]
+set unclocked_log [utl::teeStringEnd]
+if {!$clocked} {
+  error "handoff_model: orchid_pcl_$mode.sdc leaves registers without a clock\n[string range $unclocked_log 0 2000]"
 }
 
 # The top applies its own uncertainty.

@@ -53,14 +53,65 @@ set out [open $reports/check_setup_$mode.txt w]
 puts $out $setup_log
 close $out
 
-# OpenSTA passes no clock edge through an ICG whose SE is held at 1, so in
-# shift every register behind a clock gate reads as unclocked here. The
-# shift report is kept but not judged, and the sign-off early run, which
-# times those registers, judges the mode.
-if {!$clean && $mode ne "shift"} {
+if {!$clean} {
   lappend misses "constraints ($mode): check_setup finds unconstrained or unclocked points, see check_setup_$mode.txt"
-} elseif {!$clean} {
-  puts "note: check_setup_$mode.txt lists the registers behind the clock gates, not judged in this mode"
+}
+
+# ----------------------------------------------------------------------------
+# Collar paths in MBIST
+# ----------------------------------------------------------------------------
+
+# The MBIST constant must hold every collar on its test side: each macro
+# input but the clock is timed from the sequencer, and no functional
+# register or input port reaches one.
+if {$mode eq "mbist"} {
+  set macro_inputs {}
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*"] -filter "direction == input"] {
+    if {[get_property $pin lib_pin_name] ne "clk"} {
+      lappend macro_inputs $pin
+    }
+  }
+
+  set test_ends  0
+  set test_other {}
+  foreach end [find_timing_paths -to $macro_inputs -path_delay max -group_path_count [llength $macro_inputs] \
+                 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    incr test_ends
+    set start [get_full_name [get_property $end startpoint]]
+    if {![string match u_mbist.* $start]} {
+      lappend test_other "[get_full_name [get_property $end endpoint]] from $start"
+    }
+  }
+
+  set functional_starts [get_ports {key_* axi_*} -filter "direction == input"]
+  foreach cell [all_registers -cells] {
+    set name [get_full_name $cell]
+    if {![string match u_mbist.* $name] && ![string match *collar_sel* $name] &&
+        [get_property $cell ref_name] ni {fakeram7_256x32 fakeram_256x64 fakeram7_256x256}} {
+      lappend functional_starts $cell
+    }
+  }
+  set functional_ends [find_timing_paths -from $functional_starts -to $macro_inputs -path_delay max \
+                         -group_path_count 5 -endpoint_path_count 1]
+
+  set out [open $reports/collar_paths_mbist.txt w]
+  puts $out [format "macro inputs timed      %5d of %d" $test_ends [llength $macro_inputs]]
+  puts $out [format "from outside u_mbist    %5d" [llength $test_other]]
+  puts $out [format "functional paths        %5d (first 5 kept)" [llength $functional_ends]]
+  foreach end $functional_ends {
+    puts $out "  [get_full_name [get_property $end startpoint]] -> [get_full_name [get_property $end endpoint]]"
+  }
+  close $out
+
+  if {$test_ends != [llength $macro_inputs]} {
+    lappend misses "collar (mbist): [expr {[llength $macro_inputs] - $test_ends}] of [llength $macro_inputs] macro inputs have no timed test path"
+  }
+  if {[llength $test_other]} {
+    lappend misses "collar (mbist): [llength $test_other] macro inputs timed from outside the sequencer, first [lindex $test_other 0]"
+  }
+  if {[llength $functional_ends]} {
+    lappend misses "collar (mbist): functional paths reach macro inputs, see collar_paths_mbist.txt"
+  }
 }
 
 # ----------------------------------------------------------------------------
