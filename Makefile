@@ -199,12 +199,10 @@ ECO_COMMON  = $(FLOW_COMMON) flow/stage.tcl $(CONSTRAINTS)
 ECO_RUN     = ECO_BUILD=$(ECO_BUILD) FLOW_BUILD=$(ECO_BUILD) openroad -no_init -exit
 
 # The plan sessions run one after another, each on the changes so far:
-# setup swaps at SS, hold buffers at FF, then setup again at SS.
-# ECO_PORTS=yes first puts buffers at the input ports with long wires (func
-# at SS), the change planned against the boundary harness's miss. It has not
-# been run yet, so it is off by default. The stage stamp holds the inputs of
-# a stage and not its command: remove the margin stamps when switching it.
-ECO_PORTS ?= no
+# buffers at the input ports with long wires (func at SS), setup swaps at
+# SS, hold buffers at FF, then setup again at SS. ECO_PORTS=no leaves out
+# the port buffers, as release 1.1 first did.
+ECO_PORTS ?= yes
 define margin_plan
 rm -f $(ECO_BUILD)/changes.txt $(ECO_BUILD)/setup_*.txt && \
 $(if $(filter yes,$(ECO_PORTS)),STEP=ports MODE=func CORNER=SS DB=$(ECO_BUILD)/start.odb SPEF=$(FINAL_BUILD)/6_final.spef \
@@ -240,7 +238,7 @@ margin-eco: final
 	$(call stage,margin_copy,$(FINAL_BUILD)/6_final.odb,$(ECO_BUILD)/start.odb,, \
 	  cp $(FINAL_BUILD)/6_final.odb $(ECO_BUILD)/start.odb)
 	$(call stage,margin_plan,$(ECO_BUILD)/start.odb $(FINAL_BUILD)/6_final.spef eco/session.tcl eco/plan.tcl flow/eco_lib.tcl \
-	  $(ECO_COMMON),$(ECO_BUILD)/changes.txt,$(NUM_CORES),$(margin_plan))
+	  $(ECO_COMMON),$(ECO_BUILD)/changes.txt,$(NUM_CORES) ports=$(ECO_PORTS),$(margin_plan))
 	$(call stage,margin_apply,$(ECO_BUILD)/start.odb $(ECO_BUILD)/changes.txt eco/apply.tcl $(ECO_COMMON), \
 	  $(ECO_BUILD)/5_3_eco.odb,$(NUM_CORES),$(ECO_RUN) -threads $(NUM_CORES) eco/apply.tcl)
 	$(call stage,margin_final,$(ECO_BUILD)/5_3_eco.odb flow/final.tcl $(ECO_COMMON),$(ECO_FINAL)/6_final.spef,, \

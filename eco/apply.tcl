@@ -85,11 +85,18 @@ dict for {y fills} $fill_by_row {
 }
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_origin [lindex [[lindex [$block getRows] 0] getOrigin] 1]
+foreach row [$block getRows] {
+  set row_origin [expr {min($row_origin, [lindex [$row getOrigin] 1])}]
+}
 
 # Best run start for a cell of this width, as {cost y index count}
 proc best_gap {x y width} {
-  global fill_by_row row_height
+  global fill_by_row row_height row_origin
   set best ""
+
+  # A port's pin lies off the row grid.
+  set y [expr {$row_origin + round(double($y - $row_origin) / $row_height) * $row_height}]
   for {set step -12} {$step <= 12} {incr step} {
     set row_y [expr {$y + $step * $row_height}]
     if {![dict exists $fill_by_row $row_y]} continue
