@@ -61,7 +61,8 @@
       "+test=mbist_traffic",
       "+test=core_reset",
       "+test=ctl_reset",
-      "+test=axi"
+      "+test=axi",
+      "+test=ctrl_write"
     ]
   },
   "spec": "doc/plan.rst",

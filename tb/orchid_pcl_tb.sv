@@ -1658,6 +1658,223 @@ module orchid_pcl_tb;
     drain();
   endtask
 
+  // CTRL writes near MBIST and core reset. Each case gives one line, so
+  // that every case still reports when several fail.
+  logic [31:0] landed_status = '0;
+  int          landed_flight = 0;
+
+  function automatic void note(ref string problems, input string text);
+    problems = (problems == "") ? text : {problems, ", ", text};
+  endfunction
+
+  // Called between edges, where cycle is the next edge and ctl_clk_en says
+  // whether that edge is a control edge
+  function automatic longint control_edge_ahead(int lead);
+    longint edge_index = cycle + lead;
+    if (ctl_clk_en != (lead % 2 == 0))
+      edge_index++;
+    return edge_index;
+  endfunction
+
+  // Land a CTRL write at control edge effect with a STATUS read taken at the
+  // same edge, and hold rst_n low at core edges effect + low_first to
+  // effect + low_last when reset is set. The accept edges are checked, so a
+  // misplaced write fails instead of passing unexamined.
+  task automatic ctrl_write_at(longint effect, logic [31:0] data, bit reset, int low_first, int low_last,
+                               output response_t response);
+    int        write_index = writes_issued;
+    int        read_index  = reads_issued;
+    longint    last        = effect + 1;
+    response_t read_response;
+
+    if (reset && effect + low_last + 1 > last)
+      last = effect + low_last + 1;
+    check(effect >= cycle + 4 && (!reset || effect + low_first >= cycle),
+          $sformatf("bench: CTRL write for edge %0d placed at edge %0d", effect, cycle));
+
+    while (cycle <= last) begin
+      rst_n = !(reset && cycle >= effect + low_first && cycle <= effect + low_last);
+      if (cycle == effect - 4) begin
+        check(ctl_clk_en, $sformatf("bench: edge %0d is not a control edge", effect));
+        write_start(CTRL_OFFSET, data);
+      end
+      if (cycle == effect - 2)
+        read_start(STATUS_OFFSET);
+      if (cycle == effect + 1)
+        landed_flight = in_flight.size();
+      @(negedge clk);
+    end
+    rst_n = 1'b1;
+
+    write_wait(write_index, response);
+    read_wait(read_index, read_response);
+    landed_status = read_response.data;
+    check(aw_accept_edge == effect - 2 && w_accept_edge == effect - 2 && effect_edge(response) == effect &&
+          ar_accept_edge == effect,
+          $sformatf("bench: CTRL write for edge %0d accepted at %0d and %0d, effect at %0d, STATUS read at %0d",
+                    effect, aw_accept_edge, w_accept_edge, effect_edge(response), ar_accept_edge));
+  endtask
+
+  // CTRL = 3 landed while MBIST_BUSY is 1: refused, LOOKUP_EN clear, and
+  // mbist_done stays high after the one run
+  task automatic check_refused_in_run(string label, longint effect, response_t response);
+    string       problems  = "";
+    bit          done_fell = 1'b0;
+    logic [31:0] value;
+
+    if (response.resp != SLVERR)
+      note(problems, $sformatf("response %0d, expected SLVERR", response.resp));
+    repeat (100) begin
+      @(negedge clk);
+      if (!mbist_done)
+        done_fell = 1'b1;
+    end
+    if (done_fell)
+      note(problems, "mbist_done fell after the run, so a second run started");
+    read_reg(STATUS_OFFSET, value);
+    if (value[STATUS_MBIST_BUSY] || !value[STATUS_MBIST_DONE] || value[STATUS_MBIST_FAIL])
+      note(problems, $sformatf("STATUS 0x%08h 100 cycles after the run", value));
+    read_reg(CTRL_OFFSET, value);
+    if (value[0])
+      note(problems, "LOOKUP_EN set");
+    check(problems == "", $sformatf("%s, CTRL = 0x3 at edge %0d: %s", label, effect, problems));
+  endtask
+
+  // CTRL write at W with rst_n low at W + low_first to W + low_last. Core
+  // reset at W, as STATUS.CORE_RESET shows it, must give SLVERR.
+  task automatic ctrl_write_in_reset(string label, logic [31:0] data, int low_first, int low_last,
+                                     logic [1:0] expected);
+    response_t   response;
+    logic [31:0] status;
+    logic [31:0] control;
+    longint      effect;
+    string       problems = "";
+
+    @(negedge clk);
+    effect          = control_edge_ahead(8);
+    ready_rise_edge = -1;
+    watch_ready     = 1'b1;
+    ctrl_write_at(effect, data, 1'b1, low_first, low_last, response);
+    check(landed_status[STATUS_CORE_RESET] == (expected == SLVERR) && !landed_status[STATUS_MBIST_BUSY],
+          $sformatf("bench: %s: STATUS 0x%08h at edge %0d", label, landed_status, effect));
+    wait_cycles(40);
+    watch_ready = 1'b0;
+
+    if (response.resp != expected)
+      note(problems, $sformatf("response %0d, expected %0d", response.resp, expected));
+    if (ready_rise_edge >= 0)
+      note(problems, $sformatf("key_ready high from edge W + %0d", ready_rise_edge - effect));
+    read_reg(STATUS_OFFSET, status);
+    if (status[STATUS_MBIST_BUSY])
+      note(problems, "an MBIST run started");
+    else if (status[5:0] != 6'b000000)
+      note(problems, $sformatf("STATUS 0x%08h", status));
+    read_reg(CTRL_OFFSET, control);
+    if (control[0])
+      note(problems, "LOOKUP_EN set");
+    check(problems == "", $sformatf("%s, CTRL = 0x%0h at W = %0d: %s", label, data, effect, problems));
+
+    // A failed case leaves no enable or run behind for the next one
+    if (control[0])
+      write_reg(CTRL_OFFSET, 32'h0);
+    if (status[STATUS_MBIST_BUSY]) begin
+      rst_n = 1'b0;
+      wait_cycles(2);
+      rst_n = 1'b1;
+      wait_cycles(4);
+    end
+  endtask
+
+  task automatic test_ctrl_write();
+    response_t response;
+    longint    request_edge;
+    longint    effect;
+    int        accepted_before;
+    int        cycles;
+
+    read_set("small");
+    bring_up(1'b1);
+
+    // Placement check with no reset: LOOKUP_EN set at W + 1
+    @(negedge clk);
+    effect          = control_edge_ahead(8);
+    ready_rise_edge = -1;
+    watch_ready     = 1'b1;
+    ctrl_write_at(effect, 32'h1, 1'b0, 0, 0, response);
+    watch_ready = 1'b0;
+    check(response.resp == OKAY && !landed_status[STATUS_CORE_RESET] && ready_rise_edge == effect + 2,
+          $sformatf("bench: CTRL = 0x1 at W = %0d answered %0d, STATUS 0x%08h, key_ready high from edge %0d",
+                    effect, response.resp, landed_status, ready_rise_edge));
+    write_reg(CTRL_OFFSET, 32'h0);
+    wait_cycles(2);
+    check(!key_ready, "key_ready high after CTRL = 0x0");
+
+    // Core reset around the edge W where the write takes effect
+    ctrl_write_in_reset("rst_n low at W - 6 to W + 4", 32'h1, -6, 4, SLVERR);
+    ctrl_write_in_reset("rst_n low at W - 6 to W + 4", 32'h2, -6, 4, SLVERR);
+    ctrl_write_in_reset("rst_n low at W - 1 and W", 32'h1, -1, 0, SLVERR);
+    ctrl_write_in_reset("rst_n low at W", 32'h1, 0, 0, SLVERR);
+    ctrl_write_in_reset("rst_n low at W - 1", 32'h1, -1, -1, SLVERR);
+    ctrl_write_in_reset("rst_n low at W + 1", 32'h1, 1, 1, OKAY);
+    ctrl_write_in_reset("rst_n low at W - 1 and W", 32'h2, -1, 0, SLVERR);
+    ctrl_write_in_reset("rst_n low at W", 32'h2, 0, 0, SLVERR);
+
+    // MBIST pending, with keys in flight
+    expect_miss = 1'b1;
+    open_link();
+    start_keys(1);
+    wait_cycles(60);
+    @(negedge clk);
+    lookup_on    = 1'b0;
+    mbist_start  = 1'b1;
+    request_edge = cycle;
+    @(negedge clk);
+    link_closed     = 1'b1;
+    accepted_before = accepted;
+    effect = control_edge_ahead(8);
+    ctrl_write_at(effect, 32'h3, 1'b0, 0, 0, response);
+    mbist_start = 1'b0;
+    check(landed_flight > 0 && landed_status[STATUS_MBIST_BUSY] && !landed_status[STATUS_MBIST_DONE],
+          $sformatf("bench: %0d keys in flight and STATUS 0x%08h at edge %0d", landed_flight, landed_status, effect));
+    stop_keys();
+    drain();
+    check(accepted == accepted_before, "key accepted after the MBIST request");
+    wait_mbist_done(request_edge, MBIST_LIMIT + latency + 2, cycles);
+    check_refused_in_run("pending with keys in flight", effect, response);
+
+    // Running, from a CTRL request
+    write_register(CTRL_OFFSET, 32'h2, OKAY, 4'hF, response);
+    request_edge = effect_edge(response);
+    wait_cycles(1200);
+    effect = control_edge_ahead(8);
+    ctrl_write_at(effect, 32'h3, 1'b0, 0, 0, response);
+    check(landed_status[STATUS_MBIST_BUSY] && !landed_status[STATUS_MBIST_DONE],
+          $sformatf("bench: STATUS 0x%08h at edge %0d", landed_status, effect));
+    wait_mbist_done(request_edge, MBIST_LIMIT, cycles);
+    check_refused_in_run("running", effect, response);
+
+    // At the edge where the run ends, which STATUS still reads as busy. A
+    // pin run is timed first, then the next request is placed so that its
+    // run ends at a control edge.
+    pulse_mbist_pin(request_edge);
+    wait_mbist_done(request_edge, MBIST_LIMIT, cycles);
+    wait_cycles(20);
+    while (ctl_clk_en != (cycles % 2 == 0))
+      @(negedge clk);
+    mbist_start  = 1'b1;
+    request_edge = cycle;
+    wait_cycles(3);
+    mbist_start = 1'b0;
+    effect = request_edge + cycles;
+    while (cycle < effect - 8)
+      @(negedge clk);
+    ctrl_write_at(effect, 32'h3, 1'b0, 0, 0, response);
+    check(done_rise_edge == effect + 1 && landed_status[STATUS_MBIST_BUSY] && !landed_status[STATUS_MBIST_DONE],
+          $sformatf("bench: run of %0d cycles ended at edge %0d, STATUS 0x%08h at edge %0d", cycles,
+                    done_rise_edge - 1, landed_status, effect));
+    check_refused_in_run("last edge of the run", effect, response);
+  endtask
+
   // --------------------------------------------------------------------------
   // Main sequence
   // --------------------------------------------------------------------------
@@ -1678,6 +1895,7 @@ module orchid_pcl_tb;
       "core_reset":    test_core_reset();
       "ctl_reset":     test_ctl_reset();
       "axi":           test_axi();
+      "ctrl_write":    test_ctrl_write();
       default:         fail($sformatf("unknown test '%s'", test_name));
     endcase
     check(in_flight.size() == 0, "keys left in flight at the end");
