@@ -199,10 +199,11 @@ ECO_COMMON  = $(FLOW_COMMON) flow/stage.tcl $(CONSTRAINTS)
 ECO_RUN     = ECO_BUILD=$(ECO_BUILD) FLOW_BUILD=$(ECO_BUILD) openroad -no_init -exit
 
 # The plan sessions run one after another, each on the changes so far:
-# buffers at the input ports with long wires (func at SS), setup swaps at
-# SS, hold buffers at FF, then setup again at SS. ECO_PORTS=no leaves out
-# the port buffers, as release 1.1 first did.
-ECO_PORTS ?= yes
+# setup swaps at SS, hold buffers at FF, then setup again at SS.
+# ECO_PORTS=yes first puts buffers at the input ports with long wires (func
+# at SS), the change planned against the boundary harness's miss. It has not
+# been run yet, so it is off by default.
+ECO_PORTS ?= no
 define margin_plan
 rm -f $(ECO_BUILD)/changes.txt $(ECO_BUILD)/setup_*.txt && \
 $(if $(filter yes,$(ECO_PORTS)),STEP=ports MODE=func CORNER=SS DB=$(ECO_BUILD)/start.odb SPEF=$(FINAL_BUILD)/6_final.spef \
