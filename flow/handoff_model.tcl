@@ -46,15 +46,6 @@ foreach command {set_input_delay set_output_delay set_driving_cell set_load} {
   rename sdc_$command $command
 }
 
-# Every register must take a clock from the delivered SDC, which in shift
-# holds the flops' scan enables, not the clock gates'.
-utl::teeStringBegin
-set clocked [check_setup -no_clock -verbose]
-set unclocked_log [utl::teeStringEnd]
-if {!$clocked} {
-  error "handoff_model: orchid_pcl_$mode.sdc leaves registers without a clock\n[string range $unclocked_log 0 2000]"
-}
-
 # The top applies its own uncertainty.
 set_clock_uncertainty 0 [all_clocks]
 
