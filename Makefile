@@ -190,7 +190,7 @@ final-report: final
 # Margin ECO of release 1.1
 # ----------------------------------------------------------------------------
 
-# The ECO works on a copy of release 1.0's routed database, whose RTL and
+# The ECO works on a copy of the base routed database, whose RTL and
 # scripts stay as they are. Its routed database is named as the flow's last
 # routed stage, so that flow/final.tcl writes its final views unchanged.
 ECO_BUILD  ?= build/eco
@@ -340,7 +340,7 @@ views: handoff
 handoff-selftest: handoff
 	@HANDOFF_BUILD=$(HANDOFF_BUILD) PYTHON_EXE=$(PYTHON_EXE) checks/boundary_selftest.sh
 
-# Everything from a clean checkout: release 1.0's database to GDS, the
+# Everything from a clean checkout: the base database to GDS, the
 # margin ECO on a copy of it, and the hand-off views of the ECO's database.
 # The sign-off command then judges both databases side by side, each with
 # its own configuration, and the project's own checks run on the ECO's

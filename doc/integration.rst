@@ -18,13 +18,14 @@ abuts the parser, the result link is on the east edge, clocks, resets and
 AXI4-Lite are on the north edge, and scan and MBIST are on the south edge.
 Ports and registers are specified in the Orchid-PCL interface datasheet.
 
-Every figure in these notes comes from run 11 of the runs table (commit
-``b85d06a``), the run of record, whose routed database passed the sign-off
-command, unless a sentence names another run. Run 10 (commit ``24777b3``)
-built the same database, and the hand-off views built from the two are
-byte-equal. Run 12 (commit ``90c1104``), the release 1.0 run, built the same
-database and views again inside one ``make signoff``, and every figure that
-these notes take from run 11 came out equal in it.
+The views and the figures of sections 2 and 7.1 come from run 14 of
+the runs table (commit ``7b7c589``), whose routed database, after the
+``CTRL`` repair and with the margin ECO, passed the sign-off command. The
+other figures come from run 11 (commit ``b85d06a``), the run of record of
+release 1.0, unless a sentence names another run, and were not taken again
+on run 14's database. Run 12 (commit ``90c1104``), the release 1.0 run,
+built run 11's database and views again inside one ``make signoff``, and
+every figure that these notes take from run 11 came out equal in it.
 
 The signal pins lie on the four edges as given in the following table. Each
 is a 0.024 x 0.084 um shape at the edge, and the span is the range of the
@@ -59,25 +60,25 @@ midway between the early and late arrival of each sink.
 ====== ============= ============ ==========
 Corner Earliest (ps) Latest (ps)  Mean (ps)
 ====== ============= ============ ==========
-SS     311.8         505.1        373.7
-FF     199.8         318.0        239.3
+SS     301.3         446.5        378.9
+FF     198.2         287.1        242.0
 ====== ============= ============ ==========
 
 Every port budget counts from the block's mean clock arrival at its
 registers, so the top balances its own registers on the key, result and
-AXI4-Lite links to that arrival. The ``clk`` pin presents 24.2 fF at SS, most
-of it the wire from the pin to the root buffer, and the top's driver must be
-sized for it. The sign-off constraints drive the pin with a
-``BUFx2_ASAP7_75t_R``, which moves the mean arrival at SS to 458.7 ps. The
+AXI4-Lite links to that arrival. The ``clk`` pin's net presents 28.1 fF at
+SS, most of it the wire from the pin to the root buffer, and the top's driver
+must be sized for it. The sign-off constraints drive the pin with a
+``BUFx2_ASAP7_75t_R``, which moves the mean arrival at SS to 481.2 ps. The
 figures above leave that driver out.
 
 Release 1.1 leaves at least 10 ps of hold at FF and of setup at SS in every
 mode, timed on the block alone with the sign-off constraints, so that flat
 timing at the top, which can read hold inside a block 4 to 6 ps worse, still
-passes. Release 1.0 had +3.3 ps of hold at FF. The margin ECO of release 1.1
-added 306 hold buffers at the flops that had under 15 ps and moved four cells
-of the setup paths to a faster threshold flavour (run 13). The worst hold
-path left is at the write enable of a rule SRAM, which takes no buffer
+passes. The database before the ECO has +2.2 ps of hold at FF. The margin
+ECO added 275 hold buffers at the flops that had under 15 ps and moved two
+cells of the setup paths to a faster threshold flavour (run 14). The worst
+hold path left is at an address pin of the DIT SRAM, which takes no buffer
 because a macro input may have one gate only, and its figure rests on the
 SRAM's typical view. Another edge rate at ``clk`` moves the root buffer's
 delay and the spread of the tree below it, so the top should still time hold
@@ -216,24 +217,24 @@ reload the tables and set ``LOOKUP_EN`` afterwards.
 ``make handoff`` builds every view from the routed database of the margin
 ECO (section 2) into ``build/handoff`` without running the flow again, and
 ``make signoff`` builds them before it runs the sign-off command. The views
-are given in the following table, with their sizes in run 13.
+are given in the following table, with their sizes in run 14.
 
 ================================ ================================================ =========
 File                             Contents                                         Size
 ================================ ================================================ =========
-``orchid_pcl.gds``               Routed block, SRAMs as empty references          91.9 MB
+``orchid_pcl.gds``               Routed block, SRAMs as empty references          92.2 MB
 ``orchid_pcl.v``                 Scan-inserted netlist of the routed block,       8.3 MB
                                  without fill and tap cells
-``orchid_pcl_slow.spef``         Parasitics for the slow corner                   93.6 MB
-``orchid_pcl_fast.spef``         Parasitics for the fast corner                   93.6 MB
-``orchid_pcl_func.sdc``          Stand-alone constraints of ``func``              133 kB
-``orchid_pcl_mbist.sdc``         Stand-alone constraints of ``mbist``             135 kB
-``orchid_pcl_shift.sdc``         Stand-alone constraints of ``shift``             133 kB
+``orchid_pcl_slow.spef``         Parasitics for the slow corner                   93.9 MB
+``orchid_pcl_fast.spef``         Parasitics for the fast corner                   93.9 MB
+``orchid_pcl_func.sdc``          Stand-alone constraints of ``func``              135 kB
+``orchid_pcl_mbist.sdc``         Stand-alone constraints of ``mbist``             137 kB
+``orchid_pcl_shift.sdc``         Stand-alone constraints of ``shift``             961 kB
 ``orchid_pcl.lef``               Abstract of the block                            53 kB
-``orchid_pcl_func_*.lib``        Early and late timing models of ``func`` at SS   439 kB each
+``orchid_pcl_func_*.lib``        Early and late timing models of ``func`` at SS   443 kB each
                                  and FF (section 7.4)
-``orchid_pcl_mbist_*.lib``       The same of ``mbist``                            439 kB each
-``orchid_pcl_shift_*.lib``       The same of ``shift``                            460 kB each
+``orchid_pcl_mbist_*.lib``       The same of ``mbist``                            443 kB each
+``orchid_pcl_shift_*.lib``       The same of ``shift``                            463 kB each
 ``orchid_pcl_scan_chains.txt``   Chain order (section 6.1)                        773 kB
 ``boundary.rst``                 Boundary paths, flat block against the models    5 kB
 ================================ ================================================ =========
@@ -242,8 +243,8 @@ The LEF and the twelve Liberty models are also kept in ``views/`` of the
 repository. ``make views`` replaces them there from the build, and every
 sign-off run of the ECO's configuration proves that the committed views equal
 the ones just built. Each names its generator in its first lines. The views
-in ``views/`` come from run 13. The LEF is byte-equal to release 1.0's,
-because the ECO changes no pin or outline. The ``func`` models at SS, built
+in ``views/`` come from run 14. The LEF is byte-equal to release 1.0's,
+because neither the repairs nor the ECO change a pin or the outline. The ``func`` models at SS, built
 twice from release 1.0's database, came out byte-equal. The GDS, netlist,
 SPEF and SDC are build results and are never committed.
 
@@ -279,17 +280,18 @@ slack of the project's own constraints (+5.8 ps), and port slacks within
 Its clocks are propagated. The SDC is that of the routed block, whose tree is
 built, and each port delay counts from the clock arrival at a named register
 (``-reference_pin``). An ideal clock would put every register at the clock
-edge and leave out the 312 to 505 ps of insertion at SS that the budgets
+edge and leave out the 301 to 447 ps of insertion at SS that the budgets
 count from. The reference registers are chosen with SS and FF loaded
 together, as the registers nearest the mean arrival at both, and are given in
-the following table with their arrival at each corner.
+the following table. Their arrivals were not tabulated for run 14, and a
+top reads them from its own timing of the SDC.
 
-=========== ========================================== ========== ==========
-Clock       Reference register                         SS (ps)    FF (ps)
-=========== ========================================== ========== ==========
-``clk``     ``g_rule[1].u_stage.out[159]$_DFF_P_``     371.1      238.3
-``ctl_clk`` ``u_csr.stage_data[255]$_DFFE_PP_``        450.7      274.7
-=========== ========================================== ========== ==========
+=========== ==============================================
+Clock       Reference register
+=========== ==============================================
+``clk``     ``g_rule[0].u_stage.slot_a[102]$_DFF_P_``
+``ctl_clk`` ``u_csr.stage_data[124]$_DFFE_PP_``
+=========== ==============================================
 
 The sign-off command picks its own reference register at each corner, so its
 port slacks may differ from those of these files by the few ps between the

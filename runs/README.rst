@@ -40,4 +40,8 @@ Run Stage reached                  Setup WNS    Setup TNS Hold WNS  Overflow  DR
 13  Margin ECO on release 1.0's    +15.2 ps     0         +11.3 ps  0         0         57,397     55.3%     13_margin_eco
     database, views, SIGNOFF PASS                         (FF)
     on both configurations
+14  CTRL repair, mode constants,   +15.4 ps     0         +11.8 ps  0         0         57,751     55.3%     14_ctrl_repair_constants
+    new database, margin ECO,                             (FF)
+    views, SIGNOFF PASS on both,
+    skew and harness misses
 === ============================== ============ ========= ========= ========= ========= ========== ========= ================

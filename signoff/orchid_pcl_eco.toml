@@ -3,7 +3,7 @@
 # Sign-off configuration of the margin ECO of release 1.1
 # ----------------------------------------------------------------------------
 
-# The ECO's database is judged with every check and limit of release 1.0.
+# The ECO's database is judged with every check and limit of the base one.
 # make signoff passes the ECO's final folder as -D final.
 include = "signoff/orchid_pcl.toml"
 
@@ -11,7 +11,7 @@ include = "signoff/orchid_pcl.toml"
 # Frozen design
 # ----------------------------------------------------------------------------
 
-# Only swaps and hold buffers may differ from release 1.0's routed database.
+# Only swaps and hold buffers may differ from the base routed database.
 # Each hold buffer takes the place of a run of filler and decap cells near
 # its endpoint, which the check does not count as start cells.
 [frozen]

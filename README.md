@@ -13,56 +13,56 @@ stages after it.
 ![Routed layout](doc/layout.png)
 
 The routed block of the margin ECO with the outlines of its 23 macros, drawn
-by `flow/layout_picture.py` in run 13.
+by `flow/layout_picture.py` in run 14.
 
 ## Targets and measured results
 
 The table gives each target of the requirements against the newest figure,
-with the run that made it. The figures come from run 13 in `runs/`, which
-applied the margin ECO of release 1.1 (commit `92a5f4d`) to release 1.0's
-database, rebuilt from a clean clone of commit `feda62c`, and ran the sign-off command on the ECO's database,
-with SIGNOFF PASS, and the own checks on its build. The boundary harness misses its bound, and its route trial ran on
-release 1.0's views. Setup and hold give release 1.0's figures (run 12)
-beside them.
+with the run that made it. The figures come from run 14 in `runs/`, which
+built the base database from the repaired RTL and constraints in a clean
+clone of commit `545c332`, applied the margin ECO at commit `7b7c589`, and
+ran the sign-off command on both databases and the own checks on the ECO's
+build. The skew check and the boundary harness miss their bounds. Setup and
+hold give the base database's figures beside the ECO's.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 1 key per cycle, 595 Mpps or more | 1.000 keys per cycle, 1,060 Mpps | run 13, `signoff` bench, test=workload |
-| Latency, key accepted to result | 18 + 2N = 38 cycles at N = 10 | 36 cycles | run 13, `signoff` bench |
-| MBIST, whole run at core clock | 6,000 cycles | 2,564 cycles | run 13, `signoff` bench |
-| Testbench on RTL | every run passes | 14 of 14 items, 11 runs | run 13, `signoff` bench |
-| Testbench on the synthesized and routed netlists | every run, random and all-ones starts | 22 of 22 items | run 13, `signoff` gatesim |
-| Line and branch coverage | 90% | 99.4% lines, 99.3% branches | run 13, `signoff` coverage |
-| Mutants caught | the check's bars | 93.3% of all (28 of 30), 100% in control (20 of 20), 2 survivors argued in the case README | run 13, `signoff` mutants |
-| Equivalence, RTL against netlists | pass | pass (scan_en at 0) | run 13, `signoff` equiv, rtl |
-| Setup, every mode, SS | 0 ps, and +10 ps for release 1.1 | +15.2 ps (func), +15.2 ps (mbist), +4,563.5 ps (shift), against +5.8, +9.3 and +4,564.4 ps in release 1.0 | run 13, `signoff` slack and goals |
-| Hold, every mode and corner | 0 ps, and +10 ps at FF for release 1.1 | +11.3 ps (func, mbist and shift at FF), against +3.3 ps in release 1.0 | run 13, `signoff` slack and goals |
-| Slew, capacitance, fanout | Liberty's and the SDC's | pass | run 13, `signoff` electrical |
-| Clock tree | built, port skew 47 ps, clock-pin slew 60 ps at TT | port skew 32.6 ps, slew 37.5 ps | run 13, `signoff` clocks |
-| Skew, flops and macro clock pins | 80 ps | 75.5 ps SS, 58.2 ps FF | run 13, `checks/skew.tcl` |
-| Outline, fixed at RTL freeze | 410.40 x 205.20 um | 84,214.08 um2 | run 13, `signoff` goals |
-| Routing | no overflow, no violation | overflow 0, 0 violations, 644,720 um | run 13, `signoff` routing |
-| Static IR drop per rail | 3% | 1.84% (12.9 mV), fed under assumed 16 um bump pads at 50 um a rail | run 13, `signoff` ir |
-| DRC | no rule beyond a stock block's | 0 markers beyond the stock rules, in the 177 of 882 windows that the check read | run 13, `signoff` drc |
-| LVS | every pin on its net | passes | run 13, `signoff` lvs |
-| Power at the workload | recorded | 191.5 mW, 144.7 mW of it in macros | run 13, `signoff` power |
-| SLVT share of cells | 32% | 8.6% | run 13, `checks/vt_share.tcl` |
-| Idle cell power against full load | 15% | 5.9% (1.43 against 24.13 mW) | run 13, `checks/idle_power.tcl` |
-| Scan chains | 16 of at most 800 flops | 16 of at most 709, every chain shifts | run 13, `checks/scan_chains.py`, `checks/scan_shift.py` |
-| Test logic on macro pins | one gate on inputs, none after read data | at most one gate on every input of the 23 macros, none after read data | run 13, `checks/macro_pins.py` |
-| Control outputs known after reset | no X | all 12 known, scan_out included | run 13, `checks/xprop.sh` |
-| Size, structure, crossings | pass | pass (45,016 cells after synthesis, buffers and ties aside, against a ceiling of 100,000) | run 13, `signoff` |
-| Frozen design of the ECO | only swaps and buffers, nothing moved | 306 cells added, 4 resized, 0 moved, 624 nets rerouted | run 13, `signoff` frozen |
-| Hand-off views | committed views equal the built ones | LEF and 12 Liberty models equal, boundary paths within 0.1 ps of the flat block | run 13, `make handoff`, `signoff` rebuilt |
-| Timing models against the flat block in a harness | 3 ps at every port register | not met: up to +10.8 ps of hold at SS and -7.8 ps of setup at FF on inputs with long port wires (296 gaps at SS in func), listed in `signoff/pending` | run 13, `make harness-check` |
-| Pin access of the LEF abstract | every pin routed, no violation | 306 of 306 pins routed, 0 violations, on release 1.0's LEF, byte-equal to run 13's | `make harness-route` on release 1.0's views |
+| Throughput | 1 key per cycle, 595 Mpps or more | 1.000 keys per cycle, 1,060 Mpps | run 14, `signoff` bench, test=workload |
+| Latency, key accepted to result | 18 + 2N = 38 cycles at N = 10 | 36 cycles | run 14, `signoff` bench |
+| MBIST, whole run at core clock | 6,000 cycles | 2,564 cycles | run 14, `signoff` bench |
+| Testbench on RTL | every run passes | 15 of 15 items, 12 runs | run 14, `signoff` bench |
+| Testbench on the synthesized and routed netlists | every run, random and all-ones starts | 24 of 24 items | run 14, `signoff` gatesim |
+| Line and branch coverage | 90% | 100% lines, 100% branches | run 14, `signoff` coverage |
+| Mutants caught | the check's bars | 93.3% of all (28 of 30), 100% in control, 2 survivors argued in the case README | run 14, `signoff` mutants |
+| Equivalence, RTL against netlists | pass | pass (scan_en at 0) | run 14, `signoff` equiv, rtl |
+| Setup, every mode, SS | 0 ps, and +10 ps for release 1.1 | +15.4 ps (func), +15.4 ps (mbist), +2,978.5 ps (shift), against +6.8, +6.8 and +2,978.7 ps before the ECO | run 14, `signoff` slack and goals |
+| Hold, every mode and corner | 0 ps, and +10 ps at FF for release 1.1 | +11.9 ps (func), +15.0 ps (mbist), +11.8 ps (shift) at FF, against +2.2 ps before the ECO | run 14, `signoff` slack and goals |
+| Slew, capacitance, fanout | Liberty's and the SDC's | pass | run 14, `signoff` electrical |
+| Clock tree | built, port skew 47 ps on `clk` and 94 ps on `ctl_clk`, clock-pin slew 60 ps at TT | port skew 26.8 ps (`clk`) and 35.9 ps (`ctl_clk`), slew 35.7 ps | run 14, `signoff` clocks |
+| Skew, flops and macro clock pins | 80 ps | not met: 98.4 ps SS, 58.7 ps FF, listed in `signoff/pending` | run 14, `checks/skew.tcl` |
+| Outline, fixed at RTL freeze | 410.40 x 205.20 um | 84,214.08 um2 | run 14, `signoff` goals |
+| Routing | no overflow, no violation | overflow 0, 0 violations, 643,632 um | run 14, `signoff` routing |
+| Static IR drop per rail | 3% | 1.84% (12.9 mV), fed under assumed 16 um bump pads at 50 um a rail | run 14, `signoff` ir |
+| DRC | no rule beyond a stock block's | 0 markers beyond the stock rules, in the 177 of 882 windows that the check read | run 14, `signoff` drc |
+| LVS | every pin on its net | passes | run 14, `signoff` lvs |
+| Power at the workload | recorded | 191.5 mW, 144.6 mW of it in macros | run 14, `signoff` power |
+| SLVT share of cells | 32% | 10.0% | run 14, `checks/vt_share.tcl` |
+| Idle cell power against full load | 15% | 5.8% (1.40 against 24.11 mW) | run 14, `checks/idle_power.tcl` |
+| Scan chains | 16 of at most 800 flops | 16 of at most 709, every chain shifts | run 14, `checks/scan_chains.py`, `checks/scan_shift.py` |
+| Test logic on macro pins | one gate on inputs, none after read data | at most one gate on every input of the 23 macros, none after read data | run 14, `checks/macro_pins.py` |
+| Control outputs known after reset | no X | all 12 known, scan_out included | run 14, `checks/xprop.sh` |
+| Size, structure, crossings | pass | pass (45,252 cells after synthesis, buffers and ties aside, against a ceiling of 100,000) | run 14, `signoff` |
+| Frozen design of the ECO | only swaps and buffers, nothing moved | 275 cells added, 2 resized, 0 moved, 556 nets rerouted | run 14, `signoff` frozen |
+| Hand-off views | committed views equal the built ones | LEF and 12 Liberty models equal, boundary paths within 0.1 ps of the flat block | run 14, `make handoff`, `signoff` rebuilt |
+| Timing models against the flat block in a harness | 3 ps at every port register | not met: up to +6.5 ps of hold at SS (`axi_wstrb[0]`) and -6.0 ps of setup at FF (`axi_wvalid`), 212 gaps at SS in func, listed in `signoff/pending` | run 14, `make harness-check` |
+| Pin access of the LEF abstract | every pin routed, no violation | 306 of 306 pins routed, 0 violations | run 14, `make harness-route` |
 
 ### Size
 
-The synthesized netlist has 49,895 cells (45,016 with buffers and ties
-aside), and release 1.0's routed block has 57,091, the rest coming from
-timing repair, the clock tree and hold buffers. The margin ECO adds 306 hold
-buffers, for 57,397. The specification estimates about
+In run 14 the synthesized netlist has 50,123 cells (45,252 with buffers and
+ties aside), and the base routed block has 57,476, the rest coming from
+timing repair, the clock tree and hold buffers. The margin ECO adds 275 hold
+buffers, for 57,751. The specification estimates about
 50,000 cells with 21 macros at the planned eight rule stages, and accepts 6
 to 10 stages. `RULE_STAGES` is 10, because ten stages came nearest the
 estimate at the first synthesis (run 01: 36,686 cells at eight stages,
@@ -72,16 +72,16 @@ a ceiling of twice the estimate, not the plan.
 
 ### Simulation on the routed netlist
 
-The sign-off command's `gatesim` check runs every one of the testbench's 11
+The sign-off command's `gatesim` check runs every one of the testbench's 12
 runs on the synthesized and on the routed netlist, from three random starts
 and from all ones. Two of them exercise MBIST: `mbist_fault` runs March C-
 over all 23 macros with a fault planted in turn in a tree, a rule and the
 DIT macro, and `mbist_traffic` starts it from the pin in mid-traffic and
-checks that keys over the cleared tables read only the DIT. All 22 items
-passed in runs 11, 12 and 13. The scan shift script (`checks/scan_shift.py`)
+checks that keys over the cleared tables read only the DIT. All 24 items
+passed in run 14 (22 of the 11 runs then in runs 11 to 13). The scan shift script (`checks/scan_shift.py`)
 shifts a pattern through each of the 16 chains of the routed netlist in
-Icarus, with the cells' own models, and every chain shifted in runs 11, 12
-and 13.
+Icarus, with the cells' own models, and every chain shifted in runs 11 to
+14.
 
 ## Release 1.0
 
@@ -109,23 +109,23 @@ netlist, SPEF and SDC are build results and are not committed.
 
 ## Release 1.1
 
-Release 1.1 adds the margin ECO and the table timing models to release 1.0.
-Its work so far has landed, and its figures come from run 13, which
-applied the ECO to release 1.0's database rebuilt from a clean clone, built
-the views and ran the sign-off command on both configurations with the own
-checks beside them. The release itself waits for the boundary harness to
-meet its bound and for one `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release`
-from a clean checkout of its commit, about four and a half hours, which
-is not yet run.
+Release 1.1 adds the margin ECO and the table timing models to release 1.0,
+and the repairs of the `CTRL` write responses and of the `mbist` and
+`shift` constants. Its work so far has landed, and its figures come from
+run 14, which built the base database from the repaired RTL and
+constraints in a clean clone, applied the ECO, built the views and ran the
+sign-off command on both configurations with the own checks beside them.
+The release itself waits for the two misses in `signoff/pending` and for
+one `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release` from a clean
+checkout of its commit, about four hours, which is not yet run.
 
-- The margin ECO (`eco/`, `make margin-eco`) works on a copy of release
-  1.0's routed database, whose RTL and scripts stay as they are. It adds 306
-  hold buffers in place of fill cells and moves four cells of the setup
-  paths to a faster flavour, and reroutes only the 612 nets that it
-  touched. `signoff/orchid_pcl_eco.toml` judges it with every limit of
-  release 1.0, a `[frozen]` table against 1.0's routed database and the
-  margin goals, while `signoff/orchid_pcl.toml` still judges release 1.0's
-  database.
+- The margin ECO (`eco/`, `make margin-eco`) works on a copy of the base
+  routed database, whose RTL and scripts stay as they are. In run 14 it
+  added 275 hold buffers in place of fill cells and moved two cells of the
+  setup paths to a faster flavour, and rerouted only the 550 nets that it
+  touched. `signoff/orchid_pcl_eco.toml` judges it with every limit, a
+  `[frozen]` table against the base routed database and the margin goals,
+  while `signoff/orchid_pcl.toml` judges the base database.
 - The Liberty models are tables over the clock's and the input's
   transition and the load, early and late at each corner, for `func`,
   `mbist` and `shift`, with `max_transition` and `max_capacitance`
@@ -133,62 +133,72 @@ is not yet run.
 - The boundary harness (`tests/cases/harness`) times the routed block and
   its models among port registers, written apart from the generators, and
   routes every pin of the LEF abstract from them.
+- A `CTRL` write in a core reset, and one that sets `LOOKUP_EN` while
+  MBIST is pending or running, get `SLVERR` and change nothing (interface
+  datasheet, section 4), tested by the testbench run `ctrl_write`.
+- The `mbist` SDC holds every collar on its test side, so it times the
+  collar test paths into every macro, and the `shift` SDC holds the flops'
+  scan enables and the scan-out gates, so every session that reads it
+  clocks the gated registers. The place check in CI judges both.
 
 ## Status
 
-Release 1.0 is signed off (run 12). For release 1.1, run 13 gave SIGNOFF
-PASS on the ECO's configuration (30 checks passed, frozen, rebuilt and the
-margin goals among them) and on release 1.0's (29 passed), and every own
-check passed on the ECO's build but the boundary harness, which stands in
-`signoff/pending`. Closed: the design specification, the interface
-datasheet, the design review table, the reference model with its case sets,
-the RTL of every unit at full size with `RULE_STAGES` = 10, the testbench
-with coverage and mutants in CI, the constraints of the three modes, the
-flow from RTL to GDS, the margin ECO with hold and setup above +10 ps in
-every mode, and the hand-off views with the integration notes.
+Release 1.0 is signed off (run 12). For release 1.1, run 14 gave
+SIGNOFF PASS on the ECO's configuration (30 checks passed, frozen, rebuilt and the margin goals among them) and on the base database's (28 passed). Every own check passed on the ECO's build but the skew
+check and the boundary harness, which stand in `signoff/pending`. Closed:
+the design specification, the interface datasheet, the design review
+table, the reference model with its case sets, the RTL of every unit at
+full size with `RULE_STAGES` = 10, the testbench with coverage and mutants
+in CI, the constraints of the three modes, the flow from RTL to GDS, the
+margin ECO with hold and setup above +10 ps in every mode, and the hand-off
+views with the integration notes.
 
 Open, and known weaknesses:
 
+- Skew over flops and macro clock pins is 98.4 ps at SS against 80 ps in
+  run 14 (75.5 ps in run 13). The tree of the new layout brings the SRAM
+  clock pins of tree stage 2 late (528.5 ps against 430.1 ps at the
+  earliest flop). The margin ECO keeps the clock tree, so the fix is a
+  clock tree run in the flow, and its cause is not traced.
 - Release 1.1 has no release run yet: one `make signoff NUM_CORES=8
   SIGNOFF_FLAGS=--release` from a clean checkout of its commit, with
-  nothing open, about four and a half hours.
+  nothing open.
 - The Liberty models miss the boundary harness's bound of 3 ps on inputs
-  whose port wire inside the block is long (4.9 to 18.6 fF). The model
-  gives that wire as one lumped pin capacitance, so a top's driver is
-  slower into the model than into the wire: hold at SS is up to 10.8 ps
-  optimistic at `key_data[4]`, and setup at FF up to 7.8 ps pessimistic
-  (run 13's record, section 6). The integration notes ask the top to take
-  the gap as margin or to time those ports flat. The fix at its cause is
-  written but has not been run: `make margin-eco ECO_PORTS=yes` puts a
-  buffer at the pin of every input (clock aside) whose port net carries
-  over 2 fF of wire, in place of fill cells at the core's edge, so that
-  the port's net inside the block is a short stub to one buffer input
-  (`eco/plan.tcl`, step `ports`). It is off by default, so that release
-  1.1's ECO stays as run 13 built it; its effect on the harness, on the
-  input paths' setup and on the sign-off is unknown until a run.
-- Skew over flops and macro clock pins is 75.5 ps at SS against 80 ps (the
-  latest pin is a `collar_sel` register of rule stage 6).
-- The worst hold (+11.3 ps at FF) and setup (+15.2 ps at SS) paths end at
-  SRAM pins, whose views are typical only, so both are estimates. A macro
-  input takes no hold buffer, because it may have one gate only.
+  whose port wire inside the block is long. The model gives that wire as
+  one lumped pin capacitance, so a top's driver is slower into the model
+  than into the wire (in run 14, hold at SS up to 6.5 ps optimistic at `axi_wstrb[0]` and setup at FF up to 6.0 ps pessimistic at `axi_wvalid`, mostly on the AXI4-Lite inputs; run 13 gave 10.8 ps at `key_data[4]`). The integration notes ask the top
+  to take the gap as margin or to time those ports flat. The fix at its
+  cause is written but has not been run: `make margin-eco ECO_PORTS=yes`
+  puts a buffer at the pin of every input (clock aside) whose port net
+  carries over 2 fF of wire, in place of fill cells at the core's edge
+  (`eco/plan.tcl`, step `ports`). It is off by default, and its effect on
+  the harness, on the input paths' setup and on the sign-off is unknown
+  until a run.
+- The worst hold (+11.8 ps at FF) path ends at an SRAM pin, whose views are
+  typical only, so it is an estimate. A macro input takes no buffer,
+  because it may have one gate only.
 - Two mutants survive the mutants check and are argued in the case README:
   the DIT clock gate's test enable at 1, whose only effect is clock power
   in the DIT registers, and the stage-1 inverted cut's index bit 3.
-- On release 1.0's routed database, `drt::check_drc` reads 217 markers that
+- The testbench runs at `RULE_STAGES` = 10. The run `ctrl_write` also
+  passed at 6 in a scratch copy with the package set to 6, and the other
+  runs hold case sets for N = 10 only.
+- On release 1.0's routed database, `drt::check_drc` read 217 markers that
   the detailed router (0 violations) and the sign-off routing and DRC
-  checks do not report. All lie on lines 3.99 um apart, seven routing
-  cells, which no part of the floorplan follows (run 12's record, section
-  7); their cause in the tool is not traced.
-- The sign-off DRC check reads 177 of the die's 882 windows, as it chooses
-  them; the others were not read in runs 11 to 13.
-- The ECO's detailed route walks the whole die in its first pass, 20 of its
-  29 minutes at eight threads, however few nets it reroutes.
+  checks do not report (run 12's record, section 7). Their cause in the
+  tool is not traced, and the check was not run on run 14's database.
+- The sign-off DRC check reads 177 of of the die's windows, as it
+  chooses them; the others were not read.
+- The ECO's detailed route walks the whole die in its first pass, however
+  few nets it reroutes.
 
 RTL freeze is declared at commit `f64d6c6` (2026-12-20), the RTL of runs 05
-to 12, with the outline that 52% starting utilization gave: die 410.40 x
+to 13, with the outline that 52% starting utilization gave: die 410.40 x
 205.20 um, core 406.08 x 200.88 um (`flow/outline.tcl`), held by the
 specification's outline goal. Later RTL changes need a reason from a report,
-a review or a failing test, written in the commit.
+a review or a failing test, written in the commit. The one since is the
+`CTRL` repair of commit `7fbafc0`, whose failing cases are in its commit
+and in the testbench run `ctrl_write`.
 
 The flat timing script across a hierarchy does not apply: the block is one
 flat level.
@@ -216,12 +226,12 @@ read_slang, Verilator, Icarus Verilog, KLayout and Python 3.
 | `make handoff` | Hand-off views of the ECO's routed database in `build/handoff`, and the boundary paths of the flat block against its timing models |
 | `make views` | Copies the LEF and Liberty views of `build/handoff` into `views/` |
 | `make handoff-selftest` | The boundary comparison on two bad models, which it must fail |
-| `make margin-eco` | The margin ECO of release 1.1 on a copy of release 1.0's routed database, to its final views and GDS in `build/eco/final` |
+| `make margin-eco` | The margin ECO of release 1.1 on a copy of the base routed database, to its final views and GDS in `build/eco/final` |
 | `make margin-report` | Endpoints under +10 ps and the worst paths, before and after the margin ECO, in every mode |
 | `make harness-check` | The boundary harness: the routed block and its Liberty models timed among port registers, compared register by register |
 | `make harness-selftest` | The harness comparison on a model with one wrong arc, which it must fail |
 | `make harness-route` | Routes every signal pin of the LEF abstract from the harness registers |
-| `make signoff` | Everything from a clean checkout: release 1.0's database, the margin ECO and the hand-off views of the ECO's database, then `signoff run` on both configurations and the own checks on the ECO's build (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`; `SIGNOFF_FLAGS=--release` judges the release bars) |
+| `make signoff` | Everything from a clean checkout: the base database, the margin ECO and the hand-off views of the ECO's database, then `signoff run` on both configurations and the own checks on the ECO's build (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`; `SIGNOFF_FLAGS=--release` judges the release bars) |
 
 `build/` holds every result. It is not committed. The views in `views/`
 are, and every sign-off run proves them equal to the ones just built.
@@ -237,7 +247,7 @@ are, and every sign-off run proves them equal to the ones just built.
 | `constraints/` | SDC of each mode |
 | `flow/` | Flow settings and stage scripts |
 | `eco/` | Margin ECO of release 1.1: plan, edit and report sessions |
-| `signoff/` | Sign-off configurations of release 1.0's database and of the margin ECO, and the locked limits; a `pending` list stands here while a miss is open |
+| `signoff/` | Sign-off configurations of the base database and of the margin ECO, and the locked limits; a `pending` list stands here while a miss is open |
 | `doc/` | Specification, interface datasheet, review table, integration notes |
 | `views/` | LEF abstract and Liberty timing models of the ECO's routed block, generated by `make handoff` |
 | `runs/` | Runs table and run records |
