@@ -1188,6 +1188,17 @@ module orchid_pcl_tb;
     check(status[4:2] == 3'b000, $sformatf("STATUS 0x%08h after a core reset", status));
   endtask
 
+  // Pin request in traffic, with the link closed after the request edge
+  task automatic request_in_traffic(output longint request_edge, output int accepted_before);
+    @(negedge clk);
+    lookup_on    = 1'b0;
+    mbist_start  = 1'b1;
+    request_edge = cycle;
+    @(negedge clk);
+    link_closed     = 1'b1;
+    accepted_before = accepted;
+  endtask
+
   // MBIST from the pin in mid-traffic
   task automatic test_mbist_traffic();
     longint    request_edge;
@@ -1207,13 +1218,7 @@ module orchid_pcl_tb;
     wait_cycles(120);
 
     // Keys accepted up to the request edge must complete
-    @(negedge clk);
-    lookup_on   = 1'b0;
-    mbist_start = 1'b1;
-    request_edge = cycle;
-    @(negedge clk);
-    link_closed = 1'b1;
-    accepted_before = accepted;
+    request_in_traffic(request_edge, accepted_before);
 
     // Pending or running: LOOKUP_EN and commits are refused
     write_reg(CTRL_OFFSET, 32'h1, SLVERR);
@@ -1824,13 +1829,7 @@ module orchid_pcl_tb;
     open_link();
     start_keys(1);
     wait_cycles(60);
-    @(negedge clk);
-    lookup_on    = 1'b0;
-    mbist_start  = 1'b1;
-    request_edge = cycle;
-    @(negedge clk);
-    link_closed     = 1'b1;
-    accepted_before = accepted;
+    request_in_traffic(request_edge, accepted_before);
     effect = control_edge_ahead(8);
     ctrl_write_at(effect, 32'h3, 1'b0, 0, 0, response);
     mbist_start = 1'b0;
