@@ -143,9 +143,11 @@ checkout of its commit, about four hours, which is not yet run.
 
 ## Status
 
-Release 1.0 is signed off (run 12). For release 1.1, run 14 gave
-SIGNOFF PASS on the ECO's configuration (30 checks passed, frozen, rebuilt and the margin goals among them) and on the base database's (28 passed). Every own check passed on the ECO's build but the skew
-check and the boundary harness, which stand in `signoff/pending`. Closed:
+Release 1.0 is signed off (run 12). For release 1.1, run 14 gave SIGNOFF
+PASS on the ECO's configuration (30 checks passed, frozen, rebuilt and the
+margin goals among them) and on the base database's (28 passed). Every own
+check passed on the ECO's build but the skew check and the boundary
+harness, which stand in `signoff/pending`. Closed:
 the design specification, the interface datasheet, the design review
 table, the reference model with its case sets, the RTL of every unit at
 full size with `RULE_STAGES` = 10, the testbench with coverage and mutants
