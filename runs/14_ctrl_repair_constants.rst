@@ -255,7 +255,11 @@ The following parts failed, were not met or were not run.
 - The skew check fails at SS (98.4 ps against 80 ps), and stands in
   ``signoff/pending``. The tree of the new layout brings the SRAM clock
   pins of tree stage 2 late, and the cause in clock tree synthesis is not
-  traced. The margin ECO keeps the clock tree, so the fix needs a new
+  traced. The clock tree log shows the own buffers of the forward SRAMs of
+  tree stages 1 to 4 fed from leaf nets of ``fwd_clk``, 29.1 to 38.8 um
+  from the pin (``sram clock g_tree[2].u_stage.u_fwd_sram.u_macro from
+  clknet_4_5__leaf_fwd_clk 33.2 um to the pin``), which is one likely
+  cause, not tested. The margin ECO keeps the clock tree, so the fix needs a new
   clock tree run in the flow.
 - The boundary harness fails with the gaps of section 6, and stands in
   ``signoff/pending``. The integration notes' figures other than those of
