@@ -273,9 +273,10 @@ March C- on every macro in parallel at core clock, with solid backgrounds:
 up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0).
 ``STATUS.MBIST_BUSY`` is set while the run is pending or running.
 
-A request clears ``LOOKUP_EN`` at once, and ``key_ready`` stays low while the
-run is pending or running. A run leaves every table cleared, and lookup enable
-stays clear until software sets it again after reloading the tables.
+A request clears ``LOOKUP_EN`` at the next core edge, and ``key_ready`` is low
+from the edge that takes it while the run is pending or running. A run leaves
+every table cleared, and lookup enable stays clear until software sets it
+again after reloading the tables.
 
 At the end ``mbist_done`` and ``STATUS.MBIST_DONE`` are set, ``MBIST_FAIL``
 holds one sticky flag for each macro that gave a wrong read, and
