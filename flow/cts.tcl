@@ -128,12 +128,103 @@ proc leaf_nets {net} {
   return $leaves
 }
 
-# Each SRAM gets a clock buffer of its own, fed from the net one level above
-# the leaf net that comes nearest its clock pin. The buffer stands beside
-# the leaf buffer of that net, so it sees the same input wire as its
-# sibling leaves. Where that leaf buffer lies more than a cluster diameter
-# from the pin, the buffer stands at the pin instead, because the SRAM
-# clock pin load on a long wire costs more than the buffer input does.
+# Register clock pins and clock buffer inputs among the loads of a net.
+proc net_loads {net} {
+  set registers {}
+  set buffers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[string match BUF* [$master getName]]} {
+      lappend buffers $iterm
+    } elseif {[$master isSequential]} {
+      lappend registers $iterm
+    }
+  }
+  return [list $registers $buffers]
+}
+
+proc driver_location {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      return [list $x $y]
+    }
+  }
+  return ""
+}
+
+# ----------------------------------------------------------------------------
+# Stray registers
+# ----------------------------------------------------------------------------
+
+# Below a clock gate, the builder hangs a few registers on a net that also
+# drives clock buffers, so that they sit one or more buffer levels above
+# their siblings. In run 14 a rule register on a level-5 net reached its
+# clock pin 20 ps ahead of every other register of the block, and a control
+# register on the root net of ctl_clk 46 ps ahead of its leaf registers.
+# Each such register moves to the nearest net whose loads are registers
+# alone, so that every register below a gate sits at leaf depth.
+set strays 0
+foreach name [concat $clock_root_gates $clock_leaf_gates] {
+  set root [[[$block findInst $name] findITerm GCLK] getNet]
+  set pure {}
+  set mixed {}
+  set pending [list $root]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    lassign [net_loads $net] registers buffers
+    foreach iterm $buffers {
+      set next [[[$iterm getInst] findITerm Y] getNet]
+      if {$next ne "NULL"} {
+        lappend pending $next
+      }
+    }
+    if {[llength $registers] && [llength $buffers]} {
+      lappend mixed $net
+    } elseif {[llength $registers]} {
+      lappend pure $net
+    }
+  }
+  if {![llength $pure]} continue
+  set sites {}
+  foreach net $pure {
+    lappend sites [list $net {*}[driver_location $net]]
+  }
+  foreach net $mixed {
+    foreach iterm [lindex [net_loads $net] 0] {
+      lassign [$iterm getAvgXY] found x y
+      set best ""
+      foreach site $sites {
+        lassign $site leaf leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+          set best [list $distance $leaf]
+        }
+      }
+      lassign $best distance leaf
+      $iterm disconnect
+      $iterm connect $leaf
+      puts [format "stray register %-48s from %-44s to %-44s %6.1f um from its driver" \
+        [[$iterm getInst] getName] [$net getName] [$leaf getName] [expr {$distance / double($dbu)}]]
+      incr strays
+    }
+  }
+}
+puts "stray registers moved to leaf nets: $strays"
+
+# ----------------------------------------------------------------------------
+# SRAM clock buffers
+# ----------------------------------------------------------------------------
+
+# Each SRAM gets a clock buffer of its own at its clock pin, fed from the
+# net one level above the leaf net that comes nearest the pin, so that it
+# stands at the depth of the leaf buffers. The SRAM clock pin (25 fF) is
+# the load of a whole leaf cluster on one point: in run 14, buffers that
+# stood beside their sibling leaf buffer, 29 to 39 um from the pin, brought
+# four SRAM clock pins 37 to 39 ps after the median register, while those
+# at the pin arrived within the registers' spread. At the pin, the long
+# wire lies ahead of the buffer, where it carries only the buffer's input.
 set clock_master [[ord::get_db] findMaster $clock_buffer]
 set index 0
 dict for {name clock} $sram_clocks {
@@ -151,14 +242,9 @@ dict for {name clock} $sram_clocks {
   }
   set leaf [lindex $best 1]
   set parent $leaf
-  set site [list $x $y]
   foreach iterm [$leaf getITerms] {
     if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
       set parent [[[$iterm getInst] findITerm A] getNet]
-      lassign [[$iterm getInst] getLocation] leaf_x leaf_y
-      if {abs($leaf_x - $x) + abs($leaf_y - $y) <= $clock_cluster_diameter * $dbu} {
-        set site [list $leaf_x $leaf_y]
-      }
     }
   }
 
@@ -168,7 +254,7 @@ dict for {name clock} $sram_clocks {
   [$buffer findITerm A] connect $parent
   [$buffer findITerm Y] connect $net
   $pin connect $net
-  lassign [row_point [$clock_master getWidth] {*}$site] buffer_x buffer_y
+  lassign [row_point [$clock_master getWidth] $x $y] buffer_x buffer_y
   $buffer setLocation $buffer_x $buffer_y
   $buffer setPlacementStatus PLACED
   set reach [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
