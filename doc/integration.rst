@@ -18,12 +18,12 @@ abuts the parser, the result link is on the east edge, clocks, resets and
 AXI4-Lite are on the north edge, and scan and MBIST are on the south edge.
 Ports and registers are specified in the Orchid-PCL interface datasheet.
 
-The views and the figures of sections 2 and 7.1 come from run 14 of
-the runs table (commit ``7b7c589``), whose routed database, after the
-``CTRL`` repair and with the margin ECO, passed the sign-off command. The
-other figures come from run 11 (commit ``b85d06a``), the run of record of
-release 1.0, unless a sentence names another run, and were not taken again
-on run 14's database. Run 12 (commit ``90c1104``), the release 1.0 run,
+The views and the figures of sections 2, 5, 6.2, 7.1 and 7.3 come from
+run 15 of the runs table (commit ``805a9c9``), whose routed database, with
+the ``CTRL`` repair, the clock tree repair and the margin ECO, passed the
+sign-off command. The other figures come from run 11 (commit ``b85d06a``),
+the run of record of release 1.0, unless a sentence names another run, and
+were not taken again on run 15's database. Run 12 (commit ``90c1104``), the release 1.0 run,
 built run 11's database and views again inside one ``make signoff``, and
 every figure that these notes take from run 11 came out equal in it.
 
@@ -60,27 +60,27 @@ midway between the early and late arrival of each sink.
 ====== ============= ============ ==========
 Corner Earliest (ps) Latest (ps)  Mean (ps)
 ====== ============= ============ ==========
-SS     301.3         446.5        378.9
-FF     198.2         287.1        242.0
+SS     335.3         451.7        389.7
+FF     215.5         301.7        250.8
 ====== ============= ============ ==========
 
 Every port budget counts from the block's mean clock arrival at its
 registers, so the top balances its own registers on the key, result and
-AXI4-Lite links to that arrival. The ``clk`` pin's net presents 28.1 fF at
+AXI4-Lite links to that arrival. The ``clk`` pin's net presents 25.6 fF at
 SS, most of it the wire from the pin to the root buffer, and the top's driver
 must be sized for it. The sign-off constraints drive the pin with a
-``BUFx2_ASAP7_75t_R``, which moves the mean arrival at SS to 481.2 ps. The
+``BUFx2_ASAP7_75t_R``, which moves the mean arrival at SS to 477.8 ps. The
 figures above leave that driver out.
 
 Release 1.1 leaves at least 10 ps of hold at FF and of setup at SS in every
 mode, timed on the block alone with the sign-off constraints, so that flat
 timing at the top, which can read hold inside a block 4 to 6 ps worse, still
-passes. The database before the ECO has +2.2 ps of hold at FF. The margin
-ECO added 275 hold buffers at the flops that had under 15 ps and moved two
-cells of the setup paths to a faster threshold flavour (run 14). The worst
-hold path left is at an address pin of the DIT SRAM, which takes no buffer
-because a macro input may have one gate only, and its figure rests on the
-SRAM's typical view. Another edge rate at ``clk`` moves the root buffer's
+passes. The database before the ECO has +4.3 ps of hold at FF. The margin
+ECO added 276 hold buffers at the flops that had under 15 ps and moved three
+cells of the setup paths to a faster threshold flavour (run 15). The worst
+hold path left is at the write enable of tree stage 5's forward SRAM,
+which takes no buffer because a macro input may have one gate only, and its
+figure rests on the SRAM's typical view. Another edge rate at ``clk`` moves the root buffer's
 delay and the spread of the tree below it, so the top should still time hold
 inside the block flat, from the routed netlist and its SPEF, at FF.
 
@@ -150,7 +150,7 @@ The line card's bumps are not known yet, so the block's IR analysis assumes
 offset by half a pitch in both directions and the whole array centred on the
 die. This gives 32 bumps for each rail. Each rail is fed at every point of its
 own M9 straps under its pads, spaced one strap width apart. Under this
-assumption the static drop of run 11 was 1.84% (12.9 mV) on the worse rail,
+assumption the static drop of run 15 was 1.84% (12.9 mV) on the worse rail,
 against the specification's 3%. If the top places its bumps differently or
 feeds the block more sparsely, the block's drop must be analysed again with
 the real feed points, which ``flow/bump_sources.py`` generates from the bump
@@ -161,7 +161,7 @@ block, from its M9 straps to its cells and macro pins. The drop in the top's
 own grid and bumps adds to it, so the top must budget that drop separately.
 The sign-off analysis adds the specification's figure for each macro (75 mW
 for the 23 macros) to the macros' own power from their Liberty views at the
-workload's activity, which was 144.7 mW of the block's 191.4 mW in run 11.
+workload's activity, which was 144.6 mW of the block's 191.4 mW in run 15.
 
 6 Test
 ======
@@ -201,7 +201,7 @@ that the flop holds, or to ``scan_out[N]``. A value shifted in reaches
 
 MBIST is started by a rising edge on ``mbist_start`` or by a register write,
 and reports on ``mbist_done`` and ``mbist_fail``. It runs March C- on all 23
-macros in parallel at core clock, 2,564 cycles in run 11 against the
+macros in parallel at core clock, 2,564 cycles in run 15 against the
 specification's 6,000. The register map, with the control, status and fail mask
 registers, is given in the Orchid-PCL interface datasheet, section 3.1
 (Register map), and the MBIST sequence and the bits of the fail mask in
@@ -217,24 +217,24 @@ reload the tables and set ``LOOKUP_EN`` afterwards.
 ``make handoff`` builds every view from the routed database of the margin
 ECO (section 2) into ``build/handoff`` without running the flow again, and
 ``make signoff`` builds them before it runs the sign-off command. The views
-are given in the following table, with their sizes in run 14.
+are given in the following table, with their sizes in run 15.
 
 ================================ ================================================ =========
 File                             Contents                                         Size
 ================================ ================================================ =========
-``orchid_pcl.gds``               Routed block, SRAMs as empty references          92.2 MB
+``orchid_pcl.gds``               Routed block, SRAMs as empty references          92.1 MB
 ``orchid_pcl.v``                 Scan-inserted netlist of the routed block,       8.3 MB
                                  without fill and tap cells
 ``orchid_pcl_slow.spef``         Parasitics for the slow corner                   93.9 MB
 ``orchid_pcl_fast.spef``         Parasitics for the fast corner                   93.9 MB
-``orchid_pcl_func.sdc``          Stand-alone constraints of ``func``              135 kB
-``orchid_pcl_mbist.sdc``         Stand-alone constraints of ``mbist``             137 kB
-``orchid_pcl_shift.sdc``         Stand-alone constraints of ``shift``             961 kB
+``orchid_pcl_func.sdc``          Stand-alone constraints of ``func``              133 kB
+``orchid_pcl_mbist.sdc``         Stand-alone constraints of ``mbist``             135 kB
+``orchid_pcl_shift.sdc``         Stand-alone constraints of ``shift``             962 kB
 ``orchid_pcl.lef``               Abstract of the block                            53 kB
 ``orchid_pcl_func_*.lib``        Early and late timing models of ``func`` at SS   443 kB each
                                  and FF (section 7.4)
-``orchid_pcl_mbist_*.lib``       The same of ``mbist``                            443 kB each
-``orchid_pcl_shift_*.lib``       The same of ``shift``                            463 kB each
+``orchid_pcl_mbist_*.lib``       The same of ``mbist``                            444 kB each
+``orchid_pcl_shift_*.lib``       The same of ``shift``                            464 kB each
 ``orchid_pcl_scan_chains.txt``   Chain order (section 6.1)                        773 kB
 ``boundary.rst``                 Boundary paths, flat block against the models    5 kB
 ================================ ================================================ =========
@@ -243,8 +243,9 @@ The LEF and the twelve Liberty models are also kept in ``views/`` of the
 repository. ``make views`` replaces them there from the build, and every
 sign-off run of the ECO's configuration proves that the committed views equal
 the ones just built. Each names its generator in its first lines. The views
-in ``views/`` come from run 14. The LEF is byte-equal to release 1.0's,
-because neither the repairs nor the ECO change a pin or the outline. The ``func`` models at SS, built
+in ``views/`` come from run 15. The LEF is byte-equal to release 1.0's,
+because neither the repairs, the new clock tree nor the ECO change a pin or
+the outline. The ``func`` models at SS, built
 twice from release 1.0's database, came out byte-equal. The GDS, netlist,
 SPEF and SDC are build results and are never committed.
 
@@ -280,18 +281,21 @@ slack of the project's own constraints (+5.8 ps), and port slacks within
 Its clocks are propagated. The SDC is that of the routed block, whose tree is
 built, and each port delay counts from the clock arrival at a named register
 (``-reference_pin``). An ideal clock would put every register at the clock
-edge and leave out the 301 to 447 ps of insertion at SS that the budgets
+edge and leave out the 335 to 452 ps of insertion at SS that the budgets
 count from. The reference registers are chosen with SS and FF loaded
 together, as the registers nearest the mean arrival at both, and are given in
-the following table. Their arrivals were not tabulated for run 14, and a
-top reads them from its own timing of the SDC.
+the following table with their arrivals in run 15, as the model script read
+them with 20 ps at the ``clk`` pin and no driver outside the block.
 
-=========== ==============================================
-Clock       Reference register
-=========== ==============================================
-``clk``     ``g_rule[0].u_stage.slot_a[102]$_DFF_P_``
-``ctl_clk`` ``u_csr.stage_data[124]$_DFFE_PP_``
-=========== ==============================================
+=========== ================= ============================================= ======== ========
+Clock       Modes             Reference register                            SS (ps)  FF (ps)
+=========== ================= ============================================= ======== ========
+``clk``     ``func``,         ``g_rule[7].u_stage.out[47]$_DFF_P_``         389.9    251.0
+            ``mbist``
+``ctl_clk`` ``func``,         ``u_csr.stage_data[131]$_DFFE_PP_``           385.7    244.0
+            ``mbist``
+``clk``     ``shift``         ``g_rule[8].u_stage.slot_a[8]$_DFF_P_``       389.7    250.8
+=========== ================= ============================================= ======== ========
 
 The sign-off command picks its own reference register at each corner, so its
 port slacks may differ from those of these files by the few ps between the

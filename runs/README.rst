@@ -44,4 +44,8 @@ Run Stage reached                  Setup WNS    Setup TNS Hold WNS  Overflow  DR
     new database, margin ECO,                             (FF)
     views, SIGNOFF PASS on both,
     skew and harness misses
+15  Clock tree repair from the     +11.4 ps     0         +11.6 ps  0         0         57,690     55.3%     15_clock_tree_skew
+    tree on, margin ECO, views,                           (FF)
+    SIGNOFF PASS on both, skew
+    met, harness miss
 === ============================== ============ ========= ========= ========= ========= ========== ========= ================

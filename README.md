@@ -13,56 +13,56 @@ stages after it.
 ![Routed layout](doc/layout.png)
 
 The routed block of the margin ECO with the outlines of its 23 macros, drawn
-by `flow/layout_picture.py` in run 14.
+by `flow/layout_picture.py` in run 15.
 
 ## Targets and measured results
 
 The table gives each target of the requirements against the newest figure,
-with the run that made it. The figures come from run 14 in `runs/`, which
-built the base database from the repaired RTL and constraints in a clean
-clone of commit `545c332`, applied the margin ECO at commit `7b7c589`, and
+with the run that made it. The figures come from run 15 in `runs/`, which
+built the clock tree again with the repaired tree stage of commit `805a9c9`
+on run 14's placement (same inputs), routed it, applied the margin ECO, and
 ran the sign-off command on both databases and the own checks on the ECO's
-build. The skew check and the boundary harness miss their bounds. Setup and
-hold give the base database's figures beside the ECO's.
+build. The boundary harness misses its bound. Setup and hold give the base
+database's figures beside the ECO's.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 1 key per cycle, 595 Mpps or more | 1.000 keys per cycle, 1,060 Mpps | run 14, `signoff` bench, test=workload |
-| Latency, key accepted to result | 18 + 2N = 38 cycles at N = 10 | 36 cycles | run 14, `signoff` bench |
-| MBIST, whole run at core clock | 6,000 cycles | 2,564 cycles | run 14, `signoff` bench |
-| Testbench on RTL | every run passes | 15 of 15 items, 12 runs | run 14, `signoff` bench |
-| Testbench on the synthesized and routed netlists | every run, random and all-ones starts | 24 of 24 items | run 14, `signoff` gatesim |
-| Line and branch coverage | 90% | 100% lines, 100% branches | run 14, `signoff` coverage |
-| Mutants caught | the check's bars | 93.3% of all (28 of 30), 100% in control, 2 survivors argued in the case README | run 14, `signoff` mutants |
-| Equivalence, RTL against netlists | pass | pass (scan_en at 0) | run 14, `signoff` equiv, rtl |
-| Setup, every mode, SS | 0 ps, and +10 ps for release 1.1 | +15.4 ps (func), +15.4 ps (mbist), +2,978.5 ps (shift), against +6.8, +6.8 and +2,978.7 ps before the ECO | run 14, `signoff` slack and goals |
-| Hold, every mode and corner | 0 ps, and +10 ps at FF for release 1.1 | +11.9 ps (func), +15.0 ps (mbist), +11.8 ps (shift) at FF, against +2.2 ps before the ECO | run 14, `signoff` slack and goals |
-| Slew, capacitance, fanout | Liberty's and the SDC's | pass | run 14, `signoff` electrical |
-| Clock tree | built, port skew 47 ps on `clk` and 94 ps on `ctl_clk`, clock-pin slew 60 ps at TT | port skew 26.8 ps (`clk`) and 35.9 ps (`ctl_clk`), slew 35.7 ps | run 14, `signoff` clocks |
-| Skew, flops and macro clock pins | 80 ps | not met: 98.4 ps SS, 58.7 ps FF, listed in `signoff/pending` | run 14, `checks/skew.tcl` |
-| Outline, fixed at RTL freeze | 410.40 x 205.20 um | 84,214.08 um2 | run 14, `signoff` goals |
-| Routing | no overflow, no violation | overflow 0, 0 violations, 643,632 um | run 14, `signoff` routing |
-| Static IR drop per rail | 3% | 1.84% (12.9 mV), fed under assumed 16 um bump pads at 50 um a rail | run 14, `signoff` ir |
-| DRC | no rule beyond a stock block's | 0 markers beyond the stock rules, in the 177 of 882 windows that the check read | run 14, `signoff` drc |
-| LVS | every pin on its net | passes | run 14, `signoff` lvs |
-| Power at the workload | recorded | 191.5 mW, 144.6 mW of it in macros | run 14, `signoff` power |
-| SLVT share of cells | 32% | 10.0% | run 14, `checks/vt_share.tcl` |
-| Idle cell power against full load | 15% | 5.8% (1.40 against 24.11 mW) | run 14, `checks/idle_power.tcl` |
-| Scan chains | 16 of at most 800 flops | 16 of at most 709, every chain shifts | run 14, `checks/scan_chains.py`, `checks/scan_shift.py` |
-| Test logic on macro pins | one gate on inputs, none after read data | at most one gate on every input of the 23 macros, none after read data | run 14, `checks/macro_pins.py` |
-| Control outputs known after reset | no X | all 12 known, scan_out included | run 14, `checks/xprop.sh` |
-| Size, structure, crossings | pass | pass (45,252 cells after synthesis, buffers and ties aside, against a ceiling of 100,000) | run 14, `signoff` |
-| Frozen design of the ECO | only swaps and buffers, nothing moved | 275 cells added, 2 resized, 0 moved, 556 nets rerouted | run 14, `signoff` frozen |
-| Hand-off views | committed views equal the built ones | LEF and 12 Liberty models equal, boundary paths within 0.1 ps of the flat block | run 14, `make handoff`, `signoff` rebuilt |
-| Timing models against the flat block in a harness | 3 ps at every port register | not met: up to +6.5 ps of hold at SS (`axi_wstrb[0]`) and -6.0 ps of setup at FF (`axi_wvalid`), 212 gaps at SS in func, listed in `signoff/pending` | run 14, `make harness-check` |
-| Pin access of the LEF abstract | every pin routed, no violation | 306 of 306 pins routed, 0 violations | run 14, `make harness-route` |
+| Throughput | 1 key per cycle, 595 Mpps or more | 1.000 keys per cycle, 1,060 Mpps | run 15, `signoff` bench, test=workload |
+| Latency, key accepted to result | 18 + 2N = 38 cycles at N = 10 | 36 cycles | run 15, `signoff` bench |
+| MBIST, whole run at core clock | 6,000 cycles | 2,564 cycles | run 15, `signoff` bench |
+| Testbench on RTL | every run passes | 15 of 15 items, 12 runs | run 15, `signoff` bench |
+| Testbench on the synthesized and routed netlists | every run, random and all-ones starts | 24 of 24 items | run 15, `signoff` gatesim |
+| Line and branch coverage | 90% | 100% lines, 100% branches | run 15, `signoff` coverage |
+| Mutants caught | the check's bars | 93.3% of all (28 of 30), 100% in control, 2 survivors argued in the case README | run 15, `signoff` mutants |
+| Equivalence, RTL against netlists | pass | pass (scan_en at 0) | run 15, `signoff` equiv, rtl |
+| Setup, every mode, SS | 0 ps, and +10 ps for release 1.1 | +11.4 ps (func), +11.4 ps (mbist), +2,970.0 ps (shift), against +5.5, +5.5 and +2,970.3 ps before the ECO | run 15, `signoff` slack and goals |
+| Hold, every mode and corner | 0 ps, and +10 ps at FF for release 1.1 | +11.6 ps (func), +12.3 ps (mbist), +11.6 ps (shift) at FF, against +4.3 ps before the ECO | run 15, `signoff` slack and goals |
+| Slew, capacitance, fanout | Liberty's and the SDC's | pass | run 15, `signoff` electrical |
+| Clock tree | built, port skew 47 ps on `clk` and 94 ps on `ctl_clk`, clock-pin slew 60 ps at TT | port skew 29.5 ps (`clk`) and 21.8 ps (`ctl_clk`), slew 30.4 ps | run 15, `signoff` clocks |
+| Skew, flops and macro clock pins | 80 ps | 65.5 ps SS, 57.6 ps FF (`ctl_clk` 34.9 and 30.7 ps) | run 15, `checks/skew.tcl` |
+| Outline, fixed at RTL freeze | 410.40 x 205.20 um | 84,214.08 um2 | run 15, `signoff` goals |
+| Routing | no overflow, no violation | overflow 0, 0 violations, 643,600 um | run 15, `signoff` routing |
+| Static IR drop per rail | 3% | 1.84% (12.9 mV), fed under assumed 16 um bump pads at 50 um a rail | run 15, `signoff` ir |
+| DRC | no rule beyond a stock block's | 0 markers beyond the stock rules, in the 177 of 882 windows that the check read | run 15, `signoff` drc |
+| LVS | every pin on its net | passes | run 15, `signoff` lvs |
+| Power at the workload | recorded | 191.4 mW, 144.6 mW of it in macros | run 15, `signoff` power |
+| SLVT share of cells | 32% | 10.0% | run 15, `checks/vt_share.tcl` |
+| Idle cell power against full load | 15% | 5.8% (1.40 against 24.08 mW) | run 15, `checks/idle_power.tcl` |
+| Scan chains | 16 of at most 800 flops | 16 of at most 709, every chain shifts | run 15, `checks/scan_chains.py`, `checks/scan_shift.py` |
+| Test logic on macro pins | one gate on inputs, none after read data | at most one gate on every input of the 23 macros, none after read data | run 15, `checks/macro_pins.py` |
+| Control outputs known after reset | no X | all 12 known, scan_out included | run 15, `checks/xprop.sh` |
+| Size, structure, crossings | pass | pass (45,252 cells after synthesis, buffers and ties aside, against a ceiling of 100,000) | run 15, `signoff` |
+| Frozen design of the ECO | only swaps and buffers, nothing moved | 276 cells added, 3 resized, 0 moved, 559 nets rerouted | run 15, `signoff` frozen |
+| Hand-off views | committed views equal the built ones | LEF and 12 Liberty models equal, boundary paths within 0.1 ps of the flat block | run 15, `make handoff`, `signoff` rebuilt |
+| Timing models against the flat block in a harness | 3 ps at every port register | not met: up to +6.4 ps of hold at SS (`axi_wdata[4]`) and -5.8 ps of setup at FF (`axi_wdata[11]`), 300 gaps at SS in func, listed in `signoff/pending` | run 15, `make harness-check` |
+| Pin access of the LEF abstract | every pin routed, no violation | 306 of 306 pins routed, 0 violations | run 15, `make harness-route` |
 
 ### Size
 
-In run 14 the synthesized netlist has 50,123 cells (45,252 with buffers and
-ties aside), and the base routed block has 57,476, the rest coming from
-timing repair, the clock tree and hold buffers. The margin ECO adds 275 hold
-buffers, for 57,751. The specification estimates about
+In runs 14 and 15 the synthesized netlist has 50,123 cells (45,252 with buffers and
+ties aside). In run 15 the base routed block has 57,414, the rest coming
+from timing repair, the clock tree and hold buffers, and the margin ECO adds
+276 hold buffers, for 57,690. The specification estimates about
 50,000 cells with 21 macros at the planned eight rule stages, and accepts 6
 to 10 stages. `RULE_STAGES` is 10, because ten stages came nearest the
 estimate at the first synthesis (run 01: 36,686 cells at eight stages,
@@ -78,10 +78,10 @@ and from all ones. Two of them exercise MBIST: `mbist_fault` runs March C-
 over all 23 macros with a fault planted in turn in a tree, a rule and the
 DIT macro, and `mbist_traffic` starts it from the pin in mid-traffic and
 checks that keys over the cleared tables read only the DIT. All 24 items
-passed in run 14 (22 of the 11 runs then in runs 11 to 13). The scan shift script (`checks/scan_shift.py`)
+passed in runs 14 and 15 (22 of the 11 runs then in runs 11 to 13). The scan shift script (`checks/scan_shift.py`)
 shifts a pattern through each of the 16 chains of the routed netlist in
 Icarus, with the cells' own models, and every chain shifted in runs 11 to
-14.
+15.
 
 ## Release 1.0
 
@@ -111,18 +111,19 @@ netlist, SPEF and SDC are build results and are not committed.
 
 Release 1.1 adds the margin ECO and the table timing models to release 1.0,
 and the repairs of the `CTRL` write responses and of the `mbist` and
-`shift` constants. Its work so far has landed, and its figures come from
-run 14, which built the base database from the repaired RTL and
-constraints in a clean clone, applied the ECO, built the views and ran the
-sign-off command on both configurations with the own checks beside them.
-The release itself waits for the two misses in `signoff/pending` and for
+`shift` constants, and the clock tree repair that meets the skew target
+again on the repaired design. Its work so far has landed, and its figures
+come from run 15, which built the clock tree and every stage after it
+again, applied the ECO, built the views and ran the sign-off command on
+both configurations with the own checks beside them. The release itself
+waits for the miss in `signoff/pending` and for
 one `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release` from a clean
 checkout of its commit, about four hours, which is not yet run.
 
 - The margin ECO (`eco/`, `make margin-eco`) works on a copy of the base
-  routed database, whose RTL and scripts stay as they are. In run 14 it
-  added 275 hold buffers in place of fill cells and moved two cells of the
-  setup paths to a faster flavour, and rerouted only the 550 nets that it
+  routed database, whose RTL and scripts stay as they are. In run 15 it
+  added 276 hold buffers in place of fill cells and moved three cells of the
+  setup paths to a faster flavour, and rerouted only the 552 nets that it
   touched. `signoff/orchid_pcl_eco.toml` judges it with every limit, a
   `[frozen]` table against the base routed database and the margin goals,
   while `signoff/orchid_pcl.toml` judges the base database.
@@ -143,11 +144,14 @@ checkout of its commit, about four hours, which is not yet run.
 
 ## Status
 
-Release 1.0 is signed off (run 12). For release 1.1, run 14 gave SIGNOFF
-PASS on the ECO's configuration (30 checks passed, frozen, rebuilt and the
-margin goals among them) and on the base database's (28 passed). Every own
-check passed on the ECO's build but the skew check and the boundary
-harness, which stand in `signoff/pending`. Closed:
+Release 1.0 is signed off (run 12). For release 1.1, run 15 (figures of
+commit `805a9c9`) gave SIGNOFF PASS on the ECO's configuration (30 checks
+passed, frozen, rebuilt and the margin goals among them) and on the base
+database's (28 passed). Every own check passed on the ECO's build but the
+boundary harness, which stands in `signoff/pending`. The skew check passes
+again: 65.5 ps at SS and 57.6 ps at FF against 80 ps, after the clock tree
+stage moved stray registers to leaf depth and put every SRAM clock buffer
+at its pin (run 15's record, sections 2 and 3). Closed:
 the design specification, the interface datasheet, the design review
 table, the reference model with its case sets, the RTL of every unit at
 full size with `RULE_STAGES` = 10, the testbench with coverage and mutants
@@ -157,18 +161,18 @@ views with the integration notes.
 
 Open, and known weaknesses:
 
-- Skew over flops and macro clock pins is 98.4 ps at SS against 80 ps in
-  run 14 (75.5 ps in run 13). The tree of the new layout brings the SRAM
-  clock pins of tree stage 2 late (528.5 ps against 430.1 ps at the
-  earliest flop). The margin ECO keeps the clock tree, so the fix is a
-  clock tree run in the flow, and its cause is not traced.
 - Release 1.1 has no release run yet: one `make signoff NUM_CORES=8
   SIGNOFF_FLAGS=--release` from a clean checkout of its commit, with
-  nothing open.
+  nothing open. Run 15 kept run 14's stages up to placement, whose inputs
+  are the same, and is not a run from an empty build folder.
 - The Liberty models miss the boundary harness's bound of 3 ps on inputs
   whose port wire inside the block is long. The model gives that wire as
   one lumped pin capacitance, so a top's driver is slower into the model
-  than into the wire (in run 14, hold at SS up to 6.5 ps optimistic at `axi_wstrb[0]` and setup at FF up to 6.0 ps pessimistic at `axi_wvalid`, mostly on the AXI4-Lite inputs; run 13 gave 10.8 ps at `key_data[4]`). The integration notes ask the top
+  than into the wire (in run 15, hold at SS up to 6.4 ps optimistic at
+  `axi_wdata[4]` and setup at FF up to 5.8 ps pessimistic at
+  `axi_wdata[11]`, 300 gaps over 3 ps at SS in func against 212 in run 14,
+  mostly on the AXI4-Lite inputs; run 13 gave 10.8 ps at `key_data[4]`;
+  the gaps of runs 14 and 15 are not traced). The integration notes ask the top
   to take the gap as margin or to time those ports flat. The fix at its
   cause is written but has not been run: `make margin-eco ECO_PORTS=yes`
   puts a buffer at the pin of every input (clock aside) whose port net
@@ -176,7 +180,7 @@ Open, and known weaknesses:
   (`eco/plan.tcl`, step `ports`). It is off by default, and its effect on
   the harness, on the input paths' setup and on the sign-off is unknown
   until a run.
-- The worst hold (+11.8 ps at FF) path ends at an SRAM pin, whose views are
+- The worst hold (+11.6 ps at FF) path ends at an SRAM pin, whose views are
   typical only, so it is an estimate. A macro input takes no buffer,
   because it may have one gate only.
 - Two mutants survive the mutants check and are argued in the case README:
@@ -188,7 +192,7 @@ Open, and known weaknesses:
 - On release 1.0's routed database, `drt::check_drc` read 217 markers that
   the detailed router (0 violations) and the sign-off routing and DRC
   checks do not report (run 12's record, section 7). Their cause in the
-  tool is not traced, and the check was not run on run 14's database.
+  tool is not traced, and the check was not run on run 15's database.
 - The sign-off DRC check reads 177 of of the die's windows, as it
   chooses them; the others were not read.
 - The ECO's detailed route walks the whole die in its first pass, however
