@@ -206,7 +206,7 @@ that checks each case on the design as it stands.
        opening the key link on tables that the run was clearing.
      - Medium
      - Such a write gets ``SLVERR``. When one write sets both ``LOOKUP_EN``
-       and ``MBIST_START``, MBIST starts and ``LOOKUP_EN`` stays clear
+       and ``MBIST_START``, MBIST starts and ``LOOKUP_EN`` is not set
        (interface datasheet, section 4).
      - ``bench: test=mbist_traffic``
      - Passes

@@ -200,8 +200,10 @@ and changes nothing. Reads of unmapped offsets return 0.
 interface state. The staging words ``DATA0`` to ``DATA7`` have no reset.
 ``LOOKUP_EN`` lives in the core domain (section 5) and is not changed by
 ``ctl_rst_n``. A ``CTRL`` write at control edge W that is not refused
-(section 4) sets or clears it at core edge W + 1, so a key can be accepted
-from edge W + 2. If ``rst_n`` is sampled low at W + 1, the reset takes
+(section 4) and does not set ``MBIST_START`` sets or clears it at core edge
+W + 1, so a key can be accepted from edge W + 2. A write that sets
+``MBIST_START`` does not write ``LOOKUP_EN``, and the request clears it
+(section 3.4). If ``rst_n`` is sampled low at W + 1, the reset takes
 precedence and the write has no effect. The MBIST results live in the core
 domain too.
 
@@ -316,7 +318,7 @@ Commit while the core is in reset (``STATUS.CORE_RESET``)         ``SLVERR``, no
                                                                   changes
 Write setting ``LOOKUP_EN`` during MBIST, pending or running      ``SLVERR``, ``LOOKUP_EN`` stays clear, and an
                                                                   ``MBIST_START`` bit in the same write is ignored
-One write setting ``LOOKUP_EN`` and ``MBIST_START``, MBIST idle   MBIST starts, ``LOOKUP_EN`` stays clear,
+One write setting ``LOOKUP_EN`` and ``MBIST_START``, MBIST idle   MBIST starts, ``LOOKUP_EN`` is not set,
                                                                   ``OKAY``
 MBIST request while an update is in flight                        The run waits until the update has finished
 MBIST request at the edge that accepts a commit                   The commit is applied first, then the run
